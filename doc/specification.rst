@@ -1,0 +1,530 @@
+Venosa-NTA specification
+========================
+
+Venosa-NTA measures when each transmitter of a single-frequency network arrives
+at a monitor site, against GPS time. It captures the first 2,048-sample symbol
+of an ATSC 3.0 bootstrap, correlates it in the frequency domain with a reference
+that software loads, and then finds up to eight arrivals one at a time. Each
+arrival is located to 1/64 sample by zoom points 1/8 sample apart and a
+parabolic fit, and is subtracted from the cross-spectrum before the next search.
+
+The block is one flat level, ``venosa_nta``, on sky130hd with nine
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports, registers and the bus
+behaviour that software sees are in :doc:`interface`. This document gives the
+function and its exact arithmetic, the clocks and resets, the units, the
+memories and the budgets.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk_core``
+     - 12.520 ns (79.872 MHz, 13 times the sample rate)
+     - capture, FFT engine, cross-spectrum and subtract, peak search, zoom
+       lanes, sequencer and registers, bridge core side
+   * - ``clk_demod``
+     - 16.276 ns (61.44 MHz)
+     - sample front end, PPS stamp, FIFO write side, pass-through
+   * - ``hclk``
+     - 20.000 ns (50 MHz)
+     - AHB-Lite slave, bridge bus side, interrupt output
+
+The three clocks are asynchronous to each other. Every domain has its own
+active-low reset, and each side of a crossing is reset by its own domain's
+reset only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Release
+     - Minimum length
+     - Effect when asserted alone
+   * - ``rst_core_n``
+     - synchronized to ``clk_core`` (two stages)
+     - 100 ns
+     - The sequencer, every datapath unit and every register return to their
+       reset values. A capture or computation in progress ends without a
+       result and without an interrupt. The front end sees the arm request
+       fall and ends its capture. Memory contents are kept, except a word
+       being written in the reset's first cycle. The bus side answers every
+       access with ERROR from the first ``hclk`` edge of the reset until two
+       ``hclk`` edges after the release, including an access that was already
+       waiting.
+   * - ``rst_demod_n``
+     - synchronized to ``clk_demod`` (two stages)
+     - 100 ns
+     - The front end goes idle, forgets every PPS edge and drops a capture in
+       progress. Both pass-through stages clear to zero. The core sees the
+       front end's acknowledge fall during a capture and ends it with
+       ``STATUS.LOST``.
+   * - ``hresetn``
+     - released synchronously to ``hclk`` by the SoC, no synchronizer
+     - 3 ``hclk`` cycles
+     - The AHB slave returns to idle with ``hreadyout`` high, and ``irq`` is
+       low until the core's interrupt is synchronized again (two ``hclk``
+       edges). A write that was waiting for the core when the reset came may
+       or may not take effect. The core keeps computing.
+
+The minimum lengths cover three cycles of every clock that must see the reset
+(``hclk`` for the core-in-reset status is the slowest at 60 ns), with margin.
+Every reset asserts asynchronously, so a shorter pulse also resets the logic,
+but the bus-side status is guaranteed only at the minimum length.
+
+Two modes are timed. ``func`` is normal operation, with ``test_mode`` and
+``scan_en`` low. ``shift`` is scan shift, with every clock at 40 ns (25 MHz)
+and ``test_mode`` and ``scan_en`` high. There are eight scan chains, six in
+``clk_core``, one in ``clk_demod`` and one in ``hclk``. In test mode the reset
+synchronizers pass the reset pins straight through, and clock gates are
+enabled by ``scan_en``.
+
+Processing sequence
+-------------------
+
+Capture
+~~~~~~~
+
+You arm a capture by writing ``CONTROL.ARM``. The core waits until the front
+end reports idle and the sample FIFO is empty, then raises the arm request.
+The front end acknowledges and waits for a sample with both ``smp_valid`` and
+``smp_start`` high. That sample is sample 0, and the next 2,047 samples with
+``smp_valid`` high complete the capture. ``smp_start`` is ignored during a
+capture.
+
+At sample 0 the front end records the stamp, the number of ``clk_demod`` cycles
+since the last rising edge of ``pps``, and the length in ``clk_demod`` cycles of
+the last complete PPS interval, so that software can correct for the
+demodulator clock's rate. If ``pps`` is first sampled high at edge
+:math:`e_p`, after being sampled low at the edge before, and sample 0 is
+sampled at edge :math:`e_s`, the stamp is :math:`e_s - e_p`. The interval is
+the difference between the last two such edges. Both are 26-bit and saturate
+at :math:`2^{26}-1`. ``pps`` passes a two-stage synchronizer, and the stamp
+path is delayed to match, so the figures are exact when ``pps`` meets setup
+and hold at ``clk_demod``, and otherwise within one cycle. Until an edge has
+been seen after ``rst_demod_n``, the stamp reads :math:`2^{26}-1` with its
+no-PPS flag set. The interval is flagged valid once two edges have been seen.
+
+The front end sends the stamp word, the interval word and then the 2,048
+samples through an 8-word asynchronous FIFO. Each FIFO word has 33 bits, and
+the stamp word carries the first-word flag. The core side discards words until
+a first-word flag, then takes the interval and writes the samples to the FFT
+buffer in natural order, sample :math:`n` at address :math:`n`, with I in the
+upper half-word. The core then drops its arm request and starts the forward
+transform. A new arm waits until the front end has dropped its acknowledge.
+
+``smp_valid`` may be high in at most one of every two ``clk_demod`` cycles,
+which is five times the nominal rate of 6.144 Msps. The FIFO then never fills.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The forward transform is a decimation-in-frequency radix-2 FFT over 11 stages,
+in place, from natural order to bit-reversed order. Each stage takes 512
+cycles, with two butterflies in each cycle, and then drains its pipeline so
+that the next stage can choose its scaling.
+
+After the transform, the cross-spectrum pass visits all 2,048 bins. Each
+active bin :math:`k` in −749..749 becomes
+:math:`X(k) = Y(k)\,\overline{R(k)}`, which is written back in place and to the
+residual memories, and the reference energy :math:`E_R = \sum |R(k)|^2` is
+summed. Each inactive bin is written as zero.
+
+Arrivals
+~~~~~~~~
+
+For each arrival, up to the programmed count of 1 to 8, the sequencer runs
+these steps.
+
+#. The inverse transform, decimation in time with conjugate twiddles, turns the
+   cross-spectrum in bit-reversed order into the lag profile in natural order.
+#. The peak search runs on the last stage's outputs and gives the integer lag
+   :math:`L` and its power :math:`P`. The sequence stops here, without a
+   result for this arrival, when :math:`P` corrected by the forward and
+   inverse exponents is below the programmed threshold.
+#. The zoom lanes evaluate :math:`c(\tau) = \sum X(k)\,e^{+j2\pi k\tau/2048}`
+   over the active bins at :math:`\tau = L + (m-8)/8` for :math:`m` = 0..15.
+   The residual is read one bin per cycle and broadcast to every lane. Each
+   lane evaluates one :math:`\tau` per pass, so the zoom takes
+   :math:`\lceil 16/\text{lanes} \rceil` passes.
+#. A three-point parabolic fit of :math:`|c|` around the best :math:`m` gives
+   the lag to 1/64 sample. One more pass evaluates :math:`c` at that lag, and a
+   sequential divider gives the amplitude :math:`a = c / E_R` in the scale
+   below. The lag, amplitude, peak power, inverse exponent and the arrival's
+   cycle count are stored as the arrival's result.
+#. Unless this was the last arrival, the subtract pass writes
+   :math:`X(k) - a\,|R(k)|^2\,e^{-j2\pi k\tau/2048}` back to the residual
+   memories, at one bin per two cycles because those memories use one port,
+   and into the FFT buffer at the bit-reversed address, with zeros in the
+   inactive bins.
+
+Subtracting at the fitted lag instead of the nearest zoom point matters. A
+transmitter at 100 + 1/16 sample subtracted at 100 or 100.125 leaves a
+remainder at −21.6 dB, whose peak the next search reports as a false arrival.
+
+When the sequence ends, by count or by threshold, ``STATUS.DONE`` sets and
+``irq`` rises if enabled.
+
+Arithmetic
+----------
+
+Every figure below is exact, so the reference model and the RTL agree bit for
+bit. Values are two's complement. :math:`\lfloor\cdot\rfloor` and ``>>`` round
+toward minus infinity, :math:`\mathrm{sat}_{16}(v) = \min(\max(v, -32768), 32767)`,
+and :math:`\mathrm{bitrev}(a)` reverses the 11 bits of :math:`a`. A complex word
+holds the real part in bits 31:16 and the imaginary part in bits 15:0.
+
+FFT buffer and bank mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FFT buffer holds 2,048 complex words of 16 + 16 bits in four banks of 512
+words. Address :math:`a[10:0]` maps to
+
+* bank :math:`\{a_9 \oplus a_7 \oplus a_5 \oplus a_3 \oplus a_1,\; a_{10} \oplus a_8 \oplus a_6 \oplus a_4 \oplus a_2 \oplus a_0\}`
+  (``fft_bank0`` to ``fft_bank3``),
+* word :math:`a[10:2]`.
+
+A stage of span :math:`2^s` runs two butterflies in each cycle, on the pairs
+:math:`(a, a+2^s)` and :math:`(a+2^t, a+2^t+2^s)`, with :math:`t = s+1` for
+:math:`s \le 9` and :math:`t = 9` for :math:`s = 10`, where :math:`a` has bits
+:math:`s` and :math:`t` clear. Adding :math:`2^s` flips one parity and adding
+:math:`2^t` the other, so the four operands lie in four different banks, and the
+four results go back to the same four banks.
+
+Twiddles
+~~~~~~~~
+
+For :math:`k` = 0..1023, :math:`c_k = \mathrm{round}(32767\cos(2\pi k/2048))`
+and :math:`s_k = \mathrm{round}(32767\sin(2\pi k/2048))`. The forward twiddle is
+:math:`w = (c_k, -s_k)` and the inverse twiddle :math:`w = (c_k, s_k)`. In a
+stage of span :math:`2^s` the butterfly on :math:`(a, a+2^s)` uses
+:math:`k = (a \bmod 2^s)\cdot 2^{10-s}`. Note that :math:`c_{k+512} = -s_k` and
+:math:`s_{k+512} = c_k`, so in the stage of span 1024 the second butterfly's
+twiddle is the first one's turned by a quarter, and one table lookup serves
+both butterflies in every stage.
+
+The rounded complex product is
+
+.. math::
+
+   \mathrm{mul}(u, w) = \big((u_r w_r - u_i w_i + 2^{14}) \gg 15,\;
+                             (u_r w_i + u_i w_r + 2^{14}) \gg 15\big)
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Each stage first shifts both inputs of every butterfly right by 0, 1 or 2 bits.
+With :math:`m(v) = v \oplus (v \gg 15)` the ones'-complement magnitude of a
+16-bit component, the shift is 2 if any component of the stage's input set has
+:math:`m(v) \ge 16384`, else 1 if any has :math:`m(v) \ge 8192`, else 0. The
+input set of a stage is the previous stage's outputs. For the first stage of a
+transform it is every value written into the buffer since the previous
+transform ended, or since the capture began for the forward transform: the
+captured samples, the cross-spectrum or the subtract pass's output.
+
+After the shift every component lies in −8192..8191, so a radix-2 output,
+which can reach :math:`2\sqrt{2}` times the largest input component (DIF) or
+:math:`1+\sqrt{2}` times (DIT), stays within 16 bits. Butterfly outputs still
+saturate as a guard, and any saturation sets ``STATUS.SATURATED``. The
+exponent of a transform is the sum of its 11 shifts, at most 22, held in 5 bits.
+
+Butterflies
+~~~~~~~~~~~
+
+With :math:`x_0', x_1'` the shifted inputs of a pair:
+
+* forward (DIF): :math:`y_0 = \mathrm{sat}_{16}(x_0' + x_1')`,
+  :math:`y_1 = \mathrm{sat}_{16}(\mathrm{mul}(x_0' - x_1', w))`;
+* inverse (DIT): :math:`t = \mathrm{mul}(x_1', w)`,
+  :math:`y_0 = \mathrm{sat}_{16}(x_0' + t)`, :math:`y_1 = \mathrm{sat}_{16}(x_0' - t)`.
+
+The forward transform runs the stages of span 1024 down to 1, the inverse the
+stages of span 1 up to 1024. Bin :math:`k` of the forward output lies at
+address :math:`\mathrm{bitrev}(k \bmod 2048)`, and the inverse output for lag
+:math:`n` at address :math:`n`. Neither transform divides by 2,048.
+
+Cross-spectrum
+~~~~~~~~~~~~~~
+
+Active bin :math:`k` (−749..749) has index :math:`j = k + 749` (0..1498). The
+reference :math:`R(k)` is 8 + 8 bits (:doc:`interface` gives its layout in
+memory). With :math:`Y` the forward output at :math:`\mathrm{bitrev}(k \bmod 2048)`:
+
+.. math::
+
+   X_r = \mathrm{sat}_{16}((Y_r R_r + Y_i R_i) \gg 8), \qquad
+   X_i = \mathrm{sat}_{16}((Y_i R_r - Y_r R_i) \gg 8)
+
+:math:`X` goes back to the same address and to residual word :math:`j`. The
+pass adds :math:`R_r^2 + R_i^2` of every active bin into the 26-bit energy
+:math:`E_R`, and writes zero to the addresses of the 549 inactive bins
+(750..1298).
+
+Peak search
+~~~~~~~~~~~
+
+The power of lag :math:`n` is :math:`P(n) = r_r^2 + r_i^2` (32 bits unsigned),
+from the last inverse stage's outputs :math:`r`. :math:`L` is the lag of the
+greatest power, the smallest such lag on a tie, and :math:`P = P(L)`.
+
+With :math:`e_f` and :math:`e_i` the forward and inverse exponents and the
+threshold register's mantissa :math:`M` and exponent :math:`E`, the sequence
+stops when :math:`P \cdot 2^{2(e_f + e_i)} < M \cdot 2^{E}`. A threshold of
+zero never stops it.
+
+Phasor
+~~~~~~
+
+Lags are held in 1/64 sample, :math:`\tau_{64} = 64\tau \bmod 2^{17}`, so the
+phase of bin :math:`k` is :math:`p = k\,\tau_{64} \bmod 2^{17}` in units of
+:math:`2^{-17}` turn, exactly. The phasor :math:`(p_c, p_s)` of a phase is made
+from a 12-bit phase and two 32-entry tables:
+
+* :math:`u = ((p + 16) \gg 5) \bmod 4096`, quadrant :math:`q = u \gg 10`,
+  coarse index :math:`h = (u \gg 5) \bmod 32`, fine index :math:`l = u \bmod 32`;
+* :math:`C_h = \mathrm{round}(32767\cos(2\pi h/128))`,
+  :math:`S_h = \mathrm{round}(32767\sin(2\pi h/128))`,
+  :math:`F_l = \mathrm{round}(32767\cos(2\pi l/4096))`,
+  :math:`G_l = \mathrm{round}(32767\sin(2\pi l/4096))`;
+* :math:`c_1 = (C_h F_l - S_h G_l + 2^{14}) \gg 15`,
+  :math:`s_1 = (S_h F_l + C_h G_l + 2^{14}) \gg 15`;
+* :math:`(p_c, p_s)` is :math:`(c_1, s_1)`, :math:`(-s_1, c_1)`,
+  :math:`(-c_1, -s_1)` or :math:`(s_1, -c_1)` for :math:`q` = 0, 1, 2, 3.
+
+Zoom
+~~~~
+
+For a lag :math:`\tau_{64}`, the zoom sum is
+
+.. math::
+
+   c_r = \sum_{j=0}^{1498} (X_r p_c - X_i p_s), \qquad
+   c_i = \sum_{j=0}^{1498} (X_r p_s + X_i p_c)
+
+with :math:`X` the residual word :math:`j` and the phasor of
+:math:`p = (j - 749)\,\tau_{64} \bmod 2^{17}`, each sum held in 44 bits. A
+full-scale arrival gives at most about :math:`2.3\cdot 10^{12}`, below
+:math:`2^{43}`, so the sums never overflow.
+
+Zoom point :math:`m` (0..15) has :math:`\tau_{64} = (64L + 8(m - 8)) \bmod 2^{17}`
+and magnitude :math:`y_m = \lfloor\sqrt{c_r^2 + c_i^2}\rfloor`. The best point
+:math:`b` has the greatest :math:`y_m`, the smallest :math:`m` on a tie. The fit
+offset :math:`o` in 1/64 sample is 0 when :math:`b` is 0 or 15, and otherwise,
+with :math:`D = 2y_b - y_{b-1} - y_{b+1}` (positive by the choice of
+:math:`b`) and :math:`N = 4(y_{b+1} - y_{b-1})`,
+
+.. math::
+
+   o = \mathrm{sign}(N)\,\lfloor (2|N| + D) / (2D) \rfloor,
+   \text{ limited to } -4..4
+
+that is, the vertex of the parabola through the three points, rounded half away
+from zero. The arrival's lag is :math:`\tau_{64} = (64L + 8(b - 8) + o) \bmod 2^{17}`.
+One more zoom pass gives :math:`c` at that lag.
+
+Amplitude
+~~~~~~~~~
+
+.. math::
+
+   a_r = \mathrm{sat}_{16}\big(\lfloor (c_r + 4E_R) / (8E_R) \rfloor\big), \qquad
+   a_i = \mathrm{sat}_{16}\big(\lfloor (c_i + 4E_R) / (8E_R) \rfloor\big)
+
+and :math:`a = 0` when :math:`E_R = 0`. For a received spectrum
+:math:`Y(k) = A\,R(k)\,e^{-j2\pi k\tau/2048}`, :math:`a` is close to
+:math:`16A`, so the amplitude has four fractional bits in units of the forward
+transform's output per reference unit. Scale the reference to use most of its
+8-bit range, or strong arrivals saturate :math:`a`.
+
+Subtract
+~~~~~~~~
+
+For each active bin, with :math:`(p_c, p_s)` the phasor of
+:math:`(j - 749)\,\tau_{64} \bmod 2^{17}` at the arrival's lag:
+
+.. math::
+
+   b_r = (a_r p_c + a_i p_s + 2^{14}) \gg 15, \qquad
+   b_i = (a_i p_c - a_r p_s + 2^{14}) \gg 15
+
+.. math::
+
+   X'_r = \mathrm{sat}_{16}(X_r - ((b_r |R|^2) \gg 12)), \qquad
+   X'_i = \mathrm{sat}_{16}(X_i - ((b_i |R|^2) \gg 12))
+
+with :math:`|R|^2 = R_r^2 + R_i^2`. :math:`X'` goes to residual word :math:`j`
+and to FFT address :math:`\mathrm{bitrev}(k \bmod 2048)`, and the inactive
+bins' addresses get zero. Any saturation of :math:`X`, :math:`X'` or :math:`a`
+sets ``STATUS.SATURATED``.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Limit
+     - Planned
+   * - forward transform and cross-spectrum pass, from the last captured
+       sample
+     - 13,000 cycles
+     - 11 stages of about 532 cycles, then 2,048 bins: about 7,900
+   * - each arrival, from the start of its inverse transform to the end of its
+       subtract pass
+     - 13,000 + 24,000 / lanes
+     - about 9,000 + 1,520 (⌈16/lanes⌉ + 1): 22,700 at two lanes, 34,800 at one
+   * - capture
+     - set by the sample rate
+     - 2,048 samples, 26,624 cycles at 6.144 Msps
+
+``FORWARD_CYCLES`` and each arrival's ``CYCLES`` field count these intervals in
+the RTL, so the testbench measures them through the bus.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+     - Cells, planned
+   * - pass-through
+     - ``clk_demod``
+     - two 140-bit register stages, one at the west edge and one at the east
+       edge
+     - 1,000 with repeaters
+   * - capture front end
+     - ``clk_demod``
+     - sample register, PPS synchronizer, stamp and interval counters, FIFO
+       write side, arm handshake
+     - 900
+   * - capture
+     - ``clk_core``
+     - FIFO read side, FFT buffer writes
+     - 400
+   * - FFT engine
+     - ``clk_core``
+     - address generation and bank mapping, 4×4 read and write crossbars, two
+       butterflies each with one pipelined complex multiplier, quarter-wave
+       twiddle table, block exponent
+     - 13,000
+   * - cross-spectrum and subtract
+     - ``clk_core``
+     - 16×8 complex multiplier, :math:`|R|^2`, energy accumulator, 16×16
+       complex multiplier for :math:`a` times the phasor
+     - 4,500
+   * - peak search
+     - ``clk_core``
+     - four power units and a running maximum
+     - 1,800
+   * - zoom lane (×\ ``ZOOM_LANES``)
+     - ``clk_core``
+     - phase accumulator, phasor from two tables and a rotation, complex
+       multiply-accumulate into 44-bit sums
+     - 6,500 each
+   * - zoom control
+     - ``clk_core``
+     - magnitudes, best point, fit, amplitude divider
+     - in the sequencer's 2,500
+   * - sequencer and registers
+     - ``clk_core``
+     - control, result registers, bridge core side
+     - 2,500
+   * - AHB-Lite slave
+     - ``hclk``
+     - transfer decode, wait states, bridge bus side, interrupt
+     - 800
+
+``ZOOM_LANES`` (1 to 4) is a parameter of the top and is readable in the ID
+register. Its default is the value whose first synthesis comes nearest
+38,000 cells.
+
+Memories
+--------
+
+All nine macros are ``sky130_sram_2kbyte_1rw1r_32x512_8``, each behind the
+wrapper ``nta_sram``. The wrapper registers address, data and controls in
+flip-flops beside the macro pins. The macro reads on the rising edge and its
+data leaves about 0.4 ns after the falling edge, so the wrapper captures it at
+the next rising edge in a register that is clocked only in that cycle and has
+no logic in front of it. A request made in cycle :math:`n` returns its data in
+cycle :math:`n+3`, and a write made in cycle :math:`n` is seen by a read made
+in cycle :math:`n+1`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Contents
+     - Ports
+   * - ``fft_bank0`` .. ``fft_bank3``
+     - FFT buffer, 2,048 complex words, in place
+     - port 1 reads and port 0 writes, both every cycle of a stage
+   * - ``ref_mem0``, ``ref_mem1``
+     - reference, 750 words of two bins each
+     - port 0 only
+   * - ``residual_mem0`` .. ``residual_mem2``
+     - residual cross-spectrum, word :math:`j` in macro :math:`\lfloor j/512 \rfloor`
+     - port 0 only, so that only one data edge needs a channel
+
+Port 1 of the reference and residual memories is tied off. The FFT engine
+never reads and writes one address in the same cycle. Macro timing rests on
+the kit's typical view alone and is an estimate.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - samples, stamp and interval, ``clk_demod`` to ``clk_core``
+     - 8-word asynchronous FIFO, Gray-coded pointers through two-stage
+       synchronizers
+   * - arm request and acknowledge, between ``clk_core`` and ``clk_demod``
+     - four-phase handshake through two-stage synchronizers
+   * - register access, between ``hclk`` and ``clk_core``
+     - four-phase handshake through two-stage synchronizers, with address,
+       write data and read data held stable while the request is up
+   * - interrupt, ``clk_core`` to ``hclk``
+     - two-stage synchronizer
+   * - core-in-reset status, to ``hclk``
+     - reset synchronizer in ``hclk`` that ``rst_core_n`` clears
+   * - ``pps``
+     - two-stage synchronizer in ``clk_demod``
+
+Every handshake returns to idle by itself once both sides are idle, so a reset
+of either side alone leaves it usable. Held address and data registers have no
+reset. Every crossing is bounded by one core period (12.52 ns) with
+``set_max_delay`` and has no hold check.
+
+Timing budget
+-------------
+
+The core period at ss, 1.60 V, 100 C is 12.52 ns. Less the 3% uncertainty
+(0.38 ns) and the 13.4% late derate on cells (5% on-chip variation and the
+long-life grade's 8%), a stage between scan flip-flops has about 9.5 ns of
+logic, counted before derating. A full adder or a 4-input multiplexer takes
+about 1.2 ns there, so a stage holds at most about seven adder delays. Every
+16×16 multiplier is split over two stages, with its final adder in a third
+where needed. The macro read data is registered in the half cycle after the
+falling edge and then has a full cycle to the crossbars.
+
+The pass-through has 8.1 ns of the demodulator period outside the block at its
+input and 7.3 ns at its output, which leaves 7.7 ns from ``pt_in`` to the first
+stage, a full period across the block, and 8.5 ns from the second stage to
+``pt_out``. Neither the read timing nor the pass-through stage count may change.
+
+The long-life grade is made by a script from the installed kit at build time
+and only tightens it: cell delays 8% late for setup on top of the 5% on-chip
+variation, capture clocks 4% late for hold, a maximum transition of 0.75 ns on
+signal nets and 0.5 ns on clock nets, and clock trunks from the root to the
+last branch point on met3 and met4 at double width.
