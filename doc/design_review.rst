@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. Each row gives
+the failing case, its severity, the fix now in the specification, and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Forward stage of span 1024, pair (256, 1280), twiddle
+       :math:`e^{-j\pi/4}`: inputs (16000, 16000) and (−16000, −16000) are
+       below half scale, so a rule that scales only above half scale leaves the
+       stage unscaled, and the difference times the twiddle is (45,255, 0),
+       which wraps.
+     - high
+     - Each stage shifts by 0, 1 or 2 bits, chosen from the largest component
+       of the previous stage against 1/4 and 1/2 of full scale. The exponent is
+       5 bits. Butterfly outputs saturate and set ``STATUS.SATURATED``.
+     - Bench cases ``bfp_overflow`` and ``clipped`` against the model; model
+       self-check of the shift rule.
+   * - O2
+     - One transmitter at 100 + 1/16 sample, subtracted at the nearest zoom
+       point (100 or 100.125), leaves a remainder at −21.6 dB whose peak at lag
+       101 is reported as a second arrival.
+     - high
+     - A three-point parabolic fit of the zoom magnitudes gives the lag to
+       1/64 sample, one more zoom pass evaluates :math:`c` there, and the
+       subtraction uses that lag. Budget with the extra pass: 22,700 cycles at
+       two lanes (limit 25,000), 34,800 at one (limit 37,000).
+     - Bench case ``single_fraction``: an arrival halfway between zoom points
+       and a second one 30 dB down, both found and no third.
+   * - O3
+     - Block floating point scales the largest lag to 1/4..1 of full scale, so
+       a threshold compared with the mantissa sees a −20 dB arrival or plain
+       noise within 12 dB of the first arrival and never stops.
+     - medium
+     - The peak power is compared after correction by the forward and inverse
+       exponents, against a mantissa and exponent, so the threshold is
+       absolute.
+     - Bench case ``threshold_stop``: arrivals at 0 and −20 dB, noise at
+       −35 dB and the threshold at −25 dB stop after exactly two.
+   * - O4
+     - A flat :math:`|X(k)|` of 16,384 over 1,499 bins with a 16-bit phasor
+       gives :math:`|c| = 8.05\cdot 10^{11}`, beyond a 40-bit sum.
+     - medium
+     - Zoom sums are 44 bits, and the specification states the bound.
+     - Bench case ``full_scale``.
+   * - O5
+     - A demodulator clock at +20 ppm, 0.8 s after the PPS edge, gives a stamp
+       16 µs late when it is scaled at the nominal rate.
+     - medium
+     - The length of the last complete PPS interval, in demodulator cycles, is
+       latched beside the stamp, so that software can scale it.
+     - Bench run with the demodulator clock 20 ppm off nominal, checking
+       ``STAMP`` and ``PPS_INTERVAL``.
+   * - L1
+     - Coupling both bridge sides to either reset lets ``rst_core_n`` drive
+       ``hreadyout`` high at an unclocked time with OKAY for a write that never
+       happened, or hang the bus if the status pulse is missed. ``hresetn``
+       alone can corrupt a core-side write strobe.
+     - high
+     - The AHB slave and its request and acknowledge synchronizer are reset by
+       ``hresetn`` only, the core side by ``rst_core_n`` only. The core's reset
+       reaches ``hclk`` through a reset synchronizer that ``rst_core_n``
+       clears. While it is set, every access that needs the core, including a
+       waiting one, ends with the two-cycle ERROR. The four-phase handshake
+       returns to idle once both sides are idle.
+     - Bench runs for each reset alone in mid-traffic, at its minimum length,
+       and at each cycle offset of a bridge transfer.
+   * - L2
+     - A mid-capture abort lands inside the window of the arm synchronizer
+       about half the time and leaves one old word in the FIFO, which the next
+       capture takes as sample 0 with the previous stamp.
+     - high
+     - The FIFO word carries a first-word flag. The stamp and the interval
+       travel as flagged words, and the core discards words until the flag.
+       Arm and abort are a four-phase handshake, and a new arm waits until the
+       front end is idle and the FIFO empty. A demodulator reset alone ends the
+       capture as lost.
+     - Bench run with an abort in each demodulator cycle of a sample period,
+       then a re-arm with an exact result, and a demodulator reset in
+       mid-capture.
+   * - L3
+     - A synchronized ``hresetn`` keeps the slave in reset during the first
+       ``hclk`` cycle after the release, so a write started there is lost with
+       OKAY.
+     - medium
+     - ``hresetn`` is released synchronously to ``hclk`` by the SoC. It is a
+       timed input with recovery and removal checks and no synchronizer.
+     - Bench run with an access in the first cycle after each reset ends;
+       recovery and removal in the sign-off timing.
+   * - B1
+     - At about 17 µm² a cell, a 260 µm west-centre column held 18,000 cells,
+       83% at synthesis, while the 45% figure averaged in channel area that
+       holds no logic.
+     - high
+     - Each logic column is sized from its own units at no more than 55% at
+       synthesis (about 400 and 380 µm), and ``ZOOM_LANES`` is set before the
+       floorplan script is fixed.
+     - Floorplan study in ``runs/``: utilization of each column at the first
+       placement.
+   * - B2
+     - A 35 µm channel has 51 met3 tracks against 68 or more macro pins, the
+       pass-through channel 117 against 176, and 200 to 280 nets between the
+       centre logic columns must also cross the centre macro column.
+     - high
+     - Channels are sized from their nets (about 60 µm between macro rows and
+       150 µm for the pass-through channel), and units are placed so that few
+       buses cross the centre macro column.
+     - Floorplan study: global route without overflow and a net count for each
+       channel.
+   * - B3
+     - A 2:1 outline at exactly 45% of 0.43 to 0.50 mm² of cells leaves 76 to
+       105 µm for all channels together, and the sign-off utilization figure,
+       which counts macros, reads about 80% for the same outline.
+     - medium
+     - Utilization is standard-cell area over the core outside the macros and
+       their halos, measured by the project's own script. The outline is built
+       bottom up and shrunk toward 45% as far as global routing allows, and a
+       trial at the 45% outline shows where the limit lies.
+     - Floorplan study at placement and global route; the floorplan check in
+       CI.
+   * - B4
+     - FS leaves the residual memories' port 0 controls on the west edge, in
+       the demodulator strip, and every FFT bank has one port's controls on the
+       side away from the engine.
+     - medium
+     - The residual memories stand in S, so their controls face the zoom
+       lanes. Each FFT bank's far-side address flip-flops stand at its far
+       edge, fed by a registered address bus.
+     - Floorplan check of orientations; placed timing of those address paths.
+   * - B5
+     - The SRAM address and mask pins allow only 0.04 ns of transition, which
+       no cell meets at ss, and repair stops on them.
+     - medium
+     - The flow reads a run-time copy of the view without that limit, the SDC
+       sets a transition limit on those pins with its reason, and the sign-off
+       configuration lists them as macro pins whose limit no cell meets. Macro
+       timing is an estimate.
+     - Sign-off electrical check (first full pass).
+
+The review also found that a logic stage between scan flip-flops holds about
+seven adder delays rather than eight, and that the pass-through needs three to
+five repeaters a bit. Both are in the specification. It confirmed the cycle
+budgets, the bank mapping, the pin counts per edge and the static IR drop.
