@@ -1,0 +1,112 @@
+{
+  "top": "venosa_nta",
+  "files": [
+    "rtl/nta_ahb_slave.v",
+    "rtl/nta_async_fifo.v",
+    "rtl/nta_butterfly.v",
+    "rtl/nta_capture.v",
+    "rtl/nta_capture_frontend.v",
+    "rtl/nta_clock_gate.v",
+    "rtl/nta_complex_multiplier.v",
+    "rtl/nta_divider.v",
+    "rtl/nta_fft_address.v",
+    "rtl/nta_fft_engine.v",
+    "rtl/nta_isqrt.v",
+    "rtl/nta_passthrough.v",
+    "rtl/nta_peak_search.v",
+    "rtl/nta_phasor.v",
+    "rtl/nta_phasor_table.v",
+    "rtl/nta_power.v",
+    "rtl/nta_reset_sync.v",
+    "rtl/nta_sequencer.v",
+    "rtl/nta_sram.v",
+    "rtl/nta_sync.v",
+    "rtl/nta_twiddle_rom.v",
+    "rtl/nta_xspec.v",
+    "rtl/nta_zoom.v",
+    "rtl/nta_zoom_lane.v",
+    "rtl/venosa_nta.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 12.52,
+      "target_ns": 12.52
+    },
+    {
+      "port": "clk_demod",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_demod_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "venosa_nta_tb",
+    "files": [
+      "tb/venosa_nta_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_demod",
+      "+test=reset_bus",
+      "+test=reset_min",
+      "+test=abort",
+      "+test=pps",
+      "+test=passthrough",
+      "+test=irq"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/venosa_nta_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/venosa_nta/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

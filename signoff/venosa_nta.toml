@@ -1,0 +1,29 @@
+include = "signoff/venosa_nta.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/main/results/sky130hd/venosa_nta/base/1_synth.v"
+odb = "build/flow/main/results/sky130hd/venosa_nta/base/6_final.odb"
+gds = "build/flow/main/results/sky130hd/venosa_nta/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[timing.macro_pin]]
+name = ["*.sram/addr0*", "*.sram/addr1*", "*.sram/wmask0*"]
+reason = "the kit's view allows 0.04 ns of transition, which no cell meets at ss; the constraints hold these pins to the limit that the setup table covers"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the flow"
