@@ -67,26 +67,24 @@
     "files": [
       "tb/venosa_nta_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=cases",
-      "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_demod",
-      "+test=reset_bus",
-      "+test=reset_min",
-      "+test=abort",
-      "+test=pps",
-      "+test=passthrough",
-      "+test=irq"
+      "+test=workload +seed=1",
+      "+test=cases +seed=2",
+      "+test=ahb +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_demod +seed=5",
+      "+test=reset_bus +seed=6",
+      "+test=reset_min +seed=7",
+      "+test=abort +seed=8",
+      "+test=pps +seed=9",
+      "+test=passthrough +seed=10",
+      "+test=irq +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,8 +89,12 @@ Processing sequence
 Capture
 ~~~~~~~
 
-You arm a capture by writing ``CONTROL.ARM``. The core waits until the front
-end reports idle and the sample FIFO is empty, then raises the arm request.
+You arm a capture by writing ``CONTROL.ARM``. The core waits until its arm
+request and the front end's acknowledge have both been low for 31 core cycles
+and the sample FIFO is empty, then raises the arm request. The 31 cycles cover
+the longest round trip of an aborted request through both synchronizers, so a
+stamp word that the front end sent for the aborted capture has reached the FIFO
+before the core looks at it.
 The front end acknowledges and waits for a sample with both ``smp_valid`` and
 ``smp_start`` high. That sample is sample 0, and the next 2,047 samples with
 ``smp_valid`` high complete the capture. ``smp_start`` is ignored during a
@@ -116,6 +120,10 @@ a first-word flag, then takes the interval and writes the samples to the FFT
 buffer in natural order, sample :math:`n` at address :math:`n`, with I in the
 upper half-word. The core then drops its arm request and starts the forward
 transform. A new arm waits until the front end has dropped its acknowledge.
+
+The front end takes an arm request only when it rises after the front end has
+seen it low since its own reset. A capture armed while ``rst_demod_n`` is low
+therefore never starts, and ``BUSY`` stays set until you write ``ABORT``.
 
 ``smp_valid`` may be high in at most one of every two ``clk_demod`` cycles,
 which is five times the nominal rate of 6.144 Msps. The FIFO then never fills.

@@ -3,20 +3,25 @@
 module nta_butterfly (
     input  wire        clk,
     input  wire        inverse,
-    input  wire [1:0]  shift,
     input  wire [31:0] first,
     input  wire [31:0] second,
     input  wire [31:0] twiddle,
     output reg  [31:0] result_first,
     output reg  [31:0] result_second,
-    output wire        saturation
+    output reg         saturated
 );
 
-    // block scaling
-    wire signed [15:0] first_real = $signed(first[31:16]) >>> shift;
-    wire signed [15:0] first_imag = $signed(first[15:0]) >>> shift;
-    wire signed [15:0] second_real = $signed(second[31:16]) >>> shift;
-    wire signed [15:0] second_imag = $signed(second[15:0]) >>> shift;
+    // Keep a local copy of the mode, which is static during a transform, to
+    // take its fanout off the arithmetic paths.
+    reg mode;
+
+    always @(posedge clk)
+        mode <= inverse;
+
+    wire signed [15:0] first_real = first[31:16];
+    wire signed [15:0] first_imag = first[15:0];
+    wire signed [15:0] second_real = second[31:16];
+    wire signed [15:0] second_imag = second[15:0];
 
     // sum and difference for DIF, operands for DIT
     reg signed [16:0] multiplicand_real;
@@ -25,7 +30,7 @@ module nta_butterfly (
     reg signed [16:0] direct_imag;
 
     always @(posedge clk) begin
-        if (inverse) begin
+        if (mode) begin
             multiplicand_real <= second_real;
             multiplicand_imag <= second_imag;
             direct_real <= first_real;
@@ -77,12 +82,12 @@ module nta_butterfly (
     wire signed [18:0] rounded_real = product_real[33:15];
     wire signed [18:0] rounded_imag = product_imag[33:15];
 
-    wire signed [19:0] first_sum_real = delayed_real_3 + (inverse ? rounded_real : 19'sd0) + $signed({1'b0, inverse & product_real[14]});
-    wire signed [19:0] first_sum_imag = delayed_imag_3 + (inverse ? rounded_imag : 19'sd0) + $signed({1'b0, inverse & product_imag[14]});
-    wire signed [19:0] second_sum_real = (inverse ? delayed_real_3 : 17'sd0) + (inverse ? ~rounded_real : rounded_real)
-                                       + $signed({1'b0, inverse ^ product_real[14]});
-    wire signed [19:0] second_sum_imag = (inverse ? delayed_imag_3 : 17'sd0) + (inverse ? ~rounded_imag : rounded_imag)
-                                       + $signed({1'b0, inverse ^ product_imag[14]});
+    wire signed [19:0] first_sum_real = delayed_real_3 + (mode ? rounded_real : 19'sd0) + $signed({1'b0, mode & product_real[14]});
+    wire signed [19:0] first_sum_imag = delayed_imag_3 + (mode ? rounded_imag : 19'sd0) + $signed({1'b0, mode & product_imag[14]});
+    wire signed [19:0] second_sum_real = (mode ? delayed_real_3 : 17'sd0) + (mode ? ~rounded_real : rounded_real)
+                                       + $signed({1'b0, mode ^ product_real[14]});
+    wire signed [19:0] second_sum_imag = (mode ? delayed_imag_3 : 17'sd0) + (mode ? ~rounded_imag : rounded_imag)
+                                       + $signed({1'b0, mode ^ product_imag[14]});
 
     // saturation to 16 bits
     function [16:0] saturate;
@@ -102,11 +107,10 @@ module nta_butterfly (
     wire [16:0] second_out_real = saturate(second_sum_real);
     wire [16:0] second_out_imag = saturate(second_sum_imag);
 
-    assign saturation = first_out_real[16] | first_out_imag[16] | second_out_real[16] | second_out_imag[16];
-
     always @(posedge clk) begin
         result_first <= {first_out_real[15:0], first_out_imag[15:0]};
         result_second <= {second_out_real[15:0], second_out_imag[15:0]};
+        saturated <= first_out_real[16] | first_out_imag[16] | second_out_real[16] | second_out_imag[16];
     end
 
 endmodule

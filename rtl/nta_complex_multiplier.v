@@ -48,12 +48,12 @@ module nta_complex_multiplier #(
     // Every partial product is kept as an unsigned row with its sign bit
     // inverted, so this constant restores the sum of the sign weights.
     function [WIDTH-1:0] sign_constant;
-        input integer unused;
+        input integer digits;
         integer digit;
         reg [WIDTH-1:0] total;
         begin
             total = {WIDTH{1'b0}};
-            for (digit = 0; digit < DIGITS; digit = digit + 1)
+            for (digit = 0; digit < digits; digit = digit + 1)
                 total = total - ({{(WIDTH-1){1'b0}}, 1'b1} << (A_WIDTH + 1 + 2 * digit));
             sign_constant = total;
         end
@@ -61,7 +61,7 @@ module nta_complex_multiplier #(
 
     localparam LEVELS = count_levels(2);
     localparam SPLIT = count_levels(4);
-    localparam [WIDTH-1:0] CONSTANT = sign_constant(0);
+    localparam [WIDTH-1:0] CONSTANT = sign_constant(DIGITS);
 
     // Booth digits of b_real and b_imag
     wire [2*DIGITS:0] real_bits;

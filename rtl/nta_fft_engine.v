@@ -164,7 +164,7 @@ module nta_fft_engine (
         read_bank_4 <= read_bank_3;
     end
 
-    // read crossbar
+    // read crossbar and block scaling
     wire [1:0] read_flip = span[0] ? 2'b10 : 2'b01;
     wire [1:0] select0 = read_bank_4;
     wire [1:0] select1 = read_bank_4 ^ read_flip;
@@ -176,11 +176,19 @@ module nta_fft_engine (
     reg [31:0] operand2;
     reg [31:0] operand3;
 
+    function [31:0] scale;
+        input [31:0] word;
+        input [1:0]  amount;
+        begin
+            scale = {$signed(word[31:16]) >>> amount, $signed(word[15:0]) >>> amount};
+        end
+    endfunction
+
     always @(posedge datapath_clk) begin
-        operand0 <= bank_p1_read_data[32*select0 +: 32];
-        operand1 <= bank_p1_read_data[32*select1 +: 32];
-        operand2 <= bank_p1_read_data[32*select2 +: 32];
-        operand3 <= bank_p1_read_data[32*select3 +: 32];
+        operand0 <= scale(bank_p1_read_data[32*select0 +: 32], shift);
+        operand1 <= scale(bank_p1_read_data[32*select1 +: 32], shift);
+        operand2 <= scale(bank_p1_read_data[32*select2 +: 32], shift);
+        operand3 <= scale(bank_p1_read_data[32*select3 +: 32], shift);
     end
 
     // twiddle index k = (a mod 2^s) 2^(10-s) of the group read two cycles ago
@@ -222,31 +230,29 @@ module nta_fft_engine (
     wire [31:0] result1;
     wire [31:0] result2;
     wire [31:0] result3;
-    wire        saturation0;
-    wire        saturation1;
+    wire        saturated0;
+    wire        saturated1;
 
     nta_butterfly butterfly0 (
         .clk(datapath_clk),
         .inverse(inverse_mode),
-        .shift(shift),
         .first(operand0),
         .second(operand1),
         .twiddle(twiddle0),
         .result_first(result0),
         .result_second(result1),
-        .saturation(saturation0)
+        .saturated(saturated0)
     );
 
     nta_butterfly butterfly1 (
         .clk(datapath_clk),
         .inverse(inverse_mode),
-        .shift(shift),
         .first(operand2),
         .second(operand3),
         .twiddle(twiddle1),
         .result_first(result2),
         .result_second(result3),
-        .saturation(saturation1)
+        .saturated(saturated1)
     );
 
     // write addresses for the group whose results appear next cycle
@@ -276,7 +282,7 @@ module nta_fft_engine (
         end else begin
             write_valid <= finish_valid & ~abort;
             peak_valid <= finish_valid & peak_active & ~abort;
-            saturated <= finish_valid & (saturation0 | saturation1) & ~abort;
+            saturated <= write_valid & (saturated0 | saturated1) & ~abort;
         end
     end
 

@@ -96,8 +96,11 @@ module nta_peak_search (
     // running maximum, smallest lag on a tie
     wire better = (cycle_power > peak_power) | ((cycle_power == peak_power) & (cycle_lag < peak_lag));
 
-    always @(posedge clk) begin
-        if (clear) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            peak_power <= 32'd0;
+            peak_lag <= 11'd0;
+        end else if (clear) begin
             peak_power <= 32'd0;
             peak_lag <= 11'd0;
         end else if (valid_4 & better) begin

@@ -33,7 +33,6 @@ module nta_power (
     endfunction
 
     localparam LEVELS = count_levels(2);
-    localparam SPLIT = count_levels(4);
 
     wire [ROWS*WIDTH-1:0] partial_rows;
 
@@ -69,8 +68,7 @@ module nta_power (
         end
     endgenerate
 
-    // 3:2 carry-save levels, registered once the tree is down to four rows
-    reg [level_rows(SPLIT)*WIDTH-1:0] split_rows;
+    // 3:2 carry-save levels
 
     genvar level;
     genvar group;
@@ -81,13 +79,7 @@ module nta_power (
             if (level == 0) begin : products
                 assign rows = partial_rows;
             end else begin : reduce
-                wire [level_rows(level-1)*WIDTH-1:0] source;
-
-                if (level - 1 == SPLIT) begin : registered
-                    assign source = split_rows;
-                end else begin : combinational
-                    assign source = stage[level-1].rows;
-                end
+                wire [level_rows(level-1)*WIDTH-1:0] source = stage[level-1].rows;
 
                 for (group = 0; group < level_rows(level-1) / 3; group = group + 1) begin : compress
                     wire [WIDTH-1:0] x = source[(3*group)*WIDTH +: WIDTH];
@@ -107,11 +99,16 @@ module nta_power (
         end
     endgenerate
 
-    always @(posedge clk)
-        split_rows <= stage[SPLIT].rows;
+    // carry-propagate adder in its own cycle
+    reg [WIDTH-1:0] sum;
+    reg [WIDTH-1:0] carry;
 
-    // carry-propagate adder
+    always @(posedge clk) begin
+        sum <= stage[LEVELS].rows[0 +: WIDTH];
+        carry <= stage[LEVELS].rows[WIDTH +: WIDTH];
+    end
+
     always @(posedge clk)
-        power <= stage[LEVELS].rows[0 +: WIDTH] + stage[LEVELS].rows[WIDTH +: WIDTH];
+        power <= sum + carry;
 
 endmodule

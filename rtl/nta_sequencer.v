@@ -1,7 +1,7 @@
 // Sequencer and registers
 
 module nta_sequencer #(
-    parameter ZOOM_LANES = 2
+    parameter ZOOM_LANES = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -165,9 +165,10 @@ module nta_sequencer #(
     assign engine_inverse = (state == STATE_INVERSE);
     assign zoom_energy = energy;
 
-    // reference window
+    // The word is held at zero outside the request pulse, so that the
+    // bus-side address only reaches core flip-flops behind the synchronizer.
     assign reference_write = bus_write;
-    assign reference_word = bus_address[11:2];
+    assign reference_word = bus_address[11:2] & {10{reference_request}};
     assign reference_write_data = bus_write_data;
 
     // threshold exponent difference E - 2(ef + ei)
@@ -275,20 +276,25 @@ module nta_sequencer #(
         if (!rst_n) begin
             threshold_count <= 9'd0;
             threshold_negative <= 1'b0;
-            threshold_value <= 33'd0;
         end else if (inverse_finished) begin
             threshold_count <= threshold_difference;
             threshold_negative <= threshold_difference[8];
+        end else if (state == STATE_THRESHOLD && !threshold_decided) begin
+            if (threshold_negative)
+                threshold_count <= threshold_count + 9'd1;
+            else
+                threshold_count <= threshold_count - 9'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (inverse_finished) begin
             if (threshold_difference[8])
                 threshold_value <= {1'b0, engine_peak_power};
             else
                 threshold_value <= {17'd0, threshold_mantissa};
         end else if (state == STATE_THRESHOLD && !threshold_decided) begin
             threshold_value <= {threshold_value[31:0], 1'b0};
-            if (threshold_negative)
-                threshold_count <= threshold_count + 9'd1;
-            else
-                threshold_count <= threshold_count - 9'd1;
         end
     end
 

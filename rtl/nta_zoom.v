@@ -47,27 +47,28 @@ module nta_zoom #(
 
     // stream alignment
     wire       step;
+    reg        receiving;
     reg  [5:0] valid_pipe;
-    reg  [5:0] first_pipe;
     reg  [5:0] last_pipe;
     reg [31:0] data_delayed_1;
     reg [31:0] data_delayed_2;
     reg [31:0] data_delayed_3;
 
-    assign step = stream_valid && state == STREAM;
+    // take words from the first one of the pass on
+    assign step = stream_valid && state == STREAM && (receiving || stream_first);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            receiving <= 1'b0;
             valid_pipe <= 6'd0;
-            first_pipe <= 6'd0;
             last_pipe <= 6'd0;
         end else if (abort) begin
+            receiving <= 1'b0;
             valid_pipe <= 6'd0;
-            first_pipe <= 6'd0;
             last_pipe <= 6'd0;
         end else begin
+            receiving <= step && !stream_last;
             valid_pipe <= {valid_pipe[4:0], step};
-            first_pipe <= {first_pipe[4:0], step && stream_first};
             last_pipe <= {last_pipe[4:0], step && stream_last};
         end
     end
@@ -110,7 +111,6 @@ module nta_zoom #(
                 .step(step),
                 .data(data_delayed_3),
                 .accumulate(valid_pipe[5]),
-                .first(first_pipe[5]),
                 .capture(capture),
                 .sum_real(lane_sums_real[44 * l +: 44]),
                 .sum_imag(lane_sums_imag[44 * l +: 44])

@@ -11,7 +11,6 @@ module nta_zoom_lane #(
     input  wire        step,
     input  wire [31:0] data,
     input  wire        accumulate,
-    input  wire        first,
     input  wire        capture,
     output wire [43:0] sum_real,
     output wire [43:0] sum_imag
@@ -75,17 +74,14 @@ module nta_zoom_lane #(
     reg [43:0] accumulator_real;
     reg [43:0] accumulator_imag;
 
-    wire [43:0] product_real_wide;
-    wire [43:0] product_imag_wide;
-
-    assign product_real_wide = {{11{product_real[32]}}, product_real};
-    assign product_imag_wide = {{11{product_imag[32]}}, product_imag};
-
-    // Select the first product after the adder, so nothing stands in front of it.
+    // Clear during the load, when the squarer takes lane 0 at the same edge.
     always @(posedge lane_clk) begin
-        if (accumulate) begin
-            accumulator_real <= first ? product_real_wide : accumulator_real + product_real_wide;
-            accumulator_imag <= first ? product_imag_wide : accumulator_imag + product_imag_wide;
+        if (load) begin
+            accumulator_real <= 44'd0;
+            accumulator_imag <= 44'd0;
+        end else if (accumulate) begin
+            accumulator_real <= accumulator_real + {{11{product_real[32]}}, product_real};
+            accumulator_imag <= accumulator_imag + {{11{product_imag[32]}}, product_imag};
         end
     end
 

@@ -1,7 +1,7 @@
 // Venosa-NTA top level
 
 module venosa_nta #(
-    parameter ZOOM_LANES = 2
+    parameter ZOOM_LANES = 1
 ) (
     input  wire         clk_core,
     input  wire         rst_core_n,

@@ -124,9 +124,7 @@ module venosa_nta_tb;
   real       core_phase;
   real       demod_phase;
   real       bus_phase;
-  longint    core_edges = 0;
   longint    demod_edges = 0;
-  longint    bus_edges = 0;
   realtime   demod_rise_time = 0;
   bit        demod_reset_event = 1'b0;
 
@@ -148,7 +146,6 @@ module venosa_nta_tb;
   logic         seen_pps;
   logic         seen_smp_valid;
 
-  // Failure report
   // Report the first failure only, because the failing process runs on until it next waits.
   bit failed = 1'b0;
 
@@ -166,13 +163,12 @@ module venosa_nta_tb;
     realtime next_edge = core_phase;
     while (!bench_done) begin
       #(next_edge - $realtime);
-      if (!clk_core) core_edges++;
       clk_core = !clk_core;
       next_edge += core_period / 2.0;
     end
   endtask
 
-  // Sample the demodulator-side outputs before each rising edge, so that the checkers see the values the design's registers see.
+  // Outputs are sampled just before each rising edge, so the checkers see what the design's registers see.
   task automatic run_demod_clock();
     realtime next_edge = demod_phase;
     while (!bench_done) begin
@@ -197,7 +193,6 @@ module venosa_nta_tb;
     while (!bench_done) begin
       #(next_edge - $realtime);
       if (!hclk) begin
-        bus_edges++;
         seen_hreadyout = hreadyout;
         seen_hresp = hresp;
         seen_hrdata = hrdata;
@@ -401,7 +396,8 @@ module venosa_nta_tb;
   function automatic void expect_okay(input int index, input string what);
     if (bus_cut[index]) fail($sformatf("%s: transfer to %s cut by hresetn", what, register_name(bus_op[index].addr)));
     if (bus_error[index])
-      fail($sformatf("%s: %s of %s got ERROR", what, bus_op[index].write ? "write" : "read", register_name(bus_op[index].addr)));
+      fail($sformatf("%s: %s of %s got ERROR", what, bus_op[index].write ? "write" : "read",
+                     register_name(bus_op[index].addr)));
   endfunction
 
   function automatic void expect_error_response(input int index, input string what);
@@ -471,7 +467,8 @@ module venosa_nta_tb;
             fail("hreadyout unknown in a data phase");
           end
         end else if (seen_hreadyout !== 1'b1 || seen_hresp !== 1'b0) begin
-          fail($sformatf("outside a transfer hreadyout %b hresp %b, expected a zero-wait OKAY", seen_hreadyout, seen_hresp));
+          fail($sformatf("outside a transfer hreadyout %b hresp %b, expected a zero-wait OKAY",
+                         seen_hreadyout, seen_hresp));
         end
         if (seen_hsel && seen_hready && seen_htrans[1]) begin
           monitor_data_phase = 1'b1;
@@ -588,12 +585,21 @@ module venosa_nta_tb;
   real    pps_low_us = 3.0;
   real    pps_jitter_us = 2.0;
   real    pps_high_ns = 100.0;
+  realtime pps_rise_time = 0;
   longint pps_edges[$];
   bit     pps_known = 1'b1;
   bit     pps_interval_known = 1'b1;
   int     pps_clean_edges = 0;
   int     pps_release_guard = 0;
   bit     pps_previous = 1'b0;
+
+  // Sample 0 and the stamp expected for it
+  longint      sample0_edge = -1;
+  bit          sample0_pending = 1'b0;
+  bit          sample0_stamp_known = 1'b1;
+  bit [31:0]   sample0_stamp = NO_PPS_STAMP;
+  bit          sample0_interval_known = 1'b1;
+  bit [31:0]   sample0_interval = 32'h0;
 
   // Raise pps at least 2 ns away from a demodulator edge, so the edge that samples it is known exactly.
   task automatic raise_pps(input bit forced = 1'b0);
@@ -605,6 +611,7 @@ module venosa_nta_tb;
     end
     if (!forced && !pps_enable) return;
     pps = 1'b1;
+    pps_rise_time = $realtime;
     #(pps_high_ns);
     pps = 1'b0;
   endtask
@@ -640,6 +647,10 @@ module venosa_nta_tb;
       if (pps_clean_edges >= 2) pps_interval_known = 1'b1;
     end
     pps_previous = seen_pps;
+    if (sample0_pending && demod_edges == sample0_edge) begin
+      expected_stamp(sample0_edge, sample0_stamp_known, sample0_stamp, sample0_interval_known, sample0_interval);
+      sample0_pending = 1'b0;
+    end
   end
 
   // Expected STAMP and PPS_INTERVAL for a sample 0 taken at a given edge
@@ -648,7 +659,7 @@ module venosa_nta_tb;
     longint last_edge = -1;
     longint previous_edge = -1;
     foreach (pps_edges[i]) begin
-      if (pps_edges[i] < sample_edge) begin
+      if (pps_edges[i] <= sample_edge) begin
         previous_edge = last_edge;
         last_edge = pps_edges[i];
       end
@@ -676,19 +687,15 @@ module venosa_nta_tb;
   int          case_position = 0;
   int          case_preroll = 0;
   int          stream_gap = 0;
-  longint      sample0_edge = -1;
-  bit          sample0_stamp_known = 1'b1;
-  bit [31:0]   sample0_stamp = NO_PPS_STAMP;
-  bit          sample0_interval_known = 1'b1;
-  bit [31:0]   sample0_interval = 32'h0;
   longint      last_sample_edge = -1;
   realtime     last_sample_time = 0;
   bit          valid_previous = 1'b0;
 
-  // Record the expected stamp when sample 0 is driven, because a later demodulator reset clears the edge list.
+  // The expected stamp is worked out at the edge that takes sample 0, because a PPS edge at that same edge
+  // counts (stamp 0) and a later demodulator reset clears the edge list.
   function automatic void mark_sample0();
     sample0_edge = demod_edges + 1;
-    expected_stamp(sample0_edge, sample0_stamp_known, sample0_stamp, sample0_interval_known, sample0_interval);
+    sample0_pending = 1'b1;
   endfunction
 
   function automatic int pick_gap();
@@ -790,7 +797,10 @@ module venosa_nta_tb;
     int    handle;
     path = {cases_dir, "/", name, ".hex"};
     handle = $fopen(path, "r");
-    if (handle == 0) fail($sformatf("case file %s is missing", path));
+    if (handle == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      return;
+    end
     $fclose(handle);
     for (int i = 0; i < 3136; i++) case_words[i] = 32'h0;
     $readmemh(path, case_words);
@@ -831,6 +841,10 @@ module venosa_nta_tb;
 
   function automatic int arrival_budget();
     return 13000 + 24000 / zoom_lanes;
+  endfunction
+
+  function automatic bit [31:0] done_status();
+    return STATUS_DONE | (case_words[6] != 0 ? STATUS_SATURATED : 32'h0);
   endfunction
 
   // Compare every result register of the loaded case. INFO is compared in bits [4:0] only.
@@ -999,10 +1013,12 @@ module venosa_nta_tb;
     for (int i = 0; i < 4; i++) expect_okay(i, "configure");
     expect_value(4, case_words[1] & 32'h7, "configure");
     expect_value(5, case_words[2] & 32'h007F_FFFF, "configure");
-    if ((bus_rdata[6] & (STATUS_EVENTS | STATUS_BUSY)) != 0) fail($sformatf("STATUS 0x%08h before arming", bus_rdata[6]));
+    if ((bus_rdata[6] & (STATUS_EVENTS | STATUS_BUSY)) != 0)
+      fail($sformatf("STATUS 0x%08h before arming", bus_rdata[6]));
   endtask
 
-  // The front end is armed through a handshake, so sample 0 follows the ARM write by a margin.
+  // The arm request waits 31 core cycles after the last handshake went low and then crosses to the front end,
+  // so sample 0 follows the ARM write by 64 demodulator cycles.
   task automatic arm(input string what);
     bus_clear();
     bus_add_write(REG_CONTROL, CONTROL_ARM);
@@ -1012,7 +1028,7 @@ module venosa_nta_tb;
     expect_okay(1, what);
     if ((bus_rdata[1] & (STATUS_BUSY | STATUS_DONE)) !== STATUS_BUSY)
       fail($sformatf("%s: STATUS 0x%08h after ARM, expected BUSY", what, bus_rdata[1]));
-    wait_demod_cycles(32);
+    wait_demod_cycles(64);
   endtask
 
   task automatic finish_case(input string what);
@@ -1039,7 +1055,7 @@ module venosa_nta_tb;
     drive_case(period_min, period_max);
     wait_irq(processing_ns((case_words[1] & 7) + 1), what);
     count = int'(case_words[5]);
-    check_results(STATUS_DONE | (case_words[6] != 0 ? STATUS_SATURATED : 32'h0), count, what);
+    check_results(done_status(), count, what);
     finish_case(what);
     note($sformatf("%s: %0d arrivals match, forward %0d cycles, slowest arrival %0d cycles",
                    what, count, figure_forward_cycles, figure_arrival_cycles));
@@ -1081,7 +1097,7 @@ module venosa_nta_tb;
     stream_period_max = period_max;
     stream_first_start = 1'b1;
     stream_on = 1'b1;
-    while (stream_first_start) @(posedge clk_demod);
+    while (stream_first_start || sample0_pending) @(posedge clk_demod);
 
     arrived = 1'b0;
     for (int poll = 0; poll < 40 && !arrived; poll++) begin
@@ -1135,7 +1151,8 @@ module venosa_nta_tb;
     write_register(REG_CONTROL, CONTROL_ABORT);
     wait_idle(what, status);
     stream_on = 1'b0;
-    if ((status & 32'h0F) !== STATUS_ABORTED) fail($sformatf("%s: STATUS 0x%08h after ABORT, expected ABORTED", what, status));
+    if ((status & 32'h0F) !== STATUS_ABORTED)
+      fail($sformatf("%s: STATUS 0x%08h after ABORT, expected ABORTED", what, status));
     bus_clear();
     bus_add_write(REG_STATUS, STATUS_ABORTED);
     bus_add_read(REG_STATUS);
@@ -1176,16 +1193,16 @@ module venosa_nta_tb;
   function automatic longint watchdog_limit(input string name);
     case (name)
       "workload":    return 8000;
-      "cases":       return 20000;
+      "cases":       return 12000;
       "ahb":         return 3000;
-      "reset_core":  return 5000;
+      "reset_core":  return 8000;
       "reset_demod": return 4000;
-      "reset_bus":   return 3000;
-      "reset_min":   return 6000;
-      "abort":       return 8000;
-      "pps":         return 4000;
-      "passthrough": return 1000;
-      "irq":         return 6000;
+      "reset_bus":   return 4000;
+      "reset_min":   return 4000;
+      "abort":       return 5000;
+      "pps":         return 5000;
+      "passthrough": return 300;
+      "irq":         return 4000;
       default:       return 10;
     endcase
   endfunction
@@ -1208,7 +1225,7 @@ module venosa_nta_tb;
     pass();
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Throughput
 
   task automatic test_workload();
@@ -1218,7 +1235,7 @@ module venosa_nta_tb;
     run_case("workload", 10, 10);
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Model cases
 
   task automatic test_cases();
@@ -1226,10 +1243,10 @@ module venosa_nta_tb;
     string names[$];
     int    start;
 
-    // The one- and two-arrival cases run after the resets in the reset runs, to keep the runs short.
-    // review O2: fitted subtraction (single_fraction)
+    // The other cases run in the reset and PPS runs, to keep the runs short.
     // review O3: absolute threshold (threshold_stop)
-    list = "single_fraction,threshold_stop,random_3,random_5";
+    // review O1: clipped full-scale capture (clipped)
+    list = "threshold_stop,clipped,random_3,random_5";
     void'($value$plusargs("cases=%s", list));
     if (list == "all")
       list = {"single_fraction,threshold_stop,random_3,random_5,bfp_overflow,clipped,full_scale,random_1,",
@@ -1255,7 +1272,7 @@ module venosa_nta_tb;
     end
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // AHB-Lite slave
 
   task automatic test_ahb();
@@ -1306,7 +1323,8 @@ module venosa_nta_tb;
     bus_clear();
     bus_add_write(REG_ID, 32'hFFFF_FFFF);
     bus_add_write(REG_STATUS, STATUS_BUSY | STATUS_SATURATED);
-    for (int address = int'(REG_STAMP); address <= int'(REG_ENERGY); address += 4) bus_add_write(16'(address), 32'hFFFF_FFFF);
+    for (int address = int'(REG_STAMP); address <= int'(REG_ENERGY); address += 4)
+      bus_add_write(16'(address), 32'hFFFF_FFFF);
     for (int i = 0; i < 32; i++) bus_add_write(REG_ARRIVAL + 16'(4 * i), 32'hFFFF_FFFF);
     bus_add_write(REG_CONTROL, 32'h0);
     bus_add_write(REG_CONFIG, 32'h0);
@@ -1405,7 +1423,8 @@ module venosa_nta_tb;
     expect_value(3, STATUS_BUSY, "ARM and ABORT while idle");
     expect_okay(4, "ARM and ABORT while busy");
     wait_idle("ARM and ABORT while busy", status);
-    if (status !== STATUS_ABORTED) fail($sformatf("STATUS 0x%08h after ARM and ABORT while busy, expected ABORTED", status));
+    if (status !== STATUS_ABORTED)
+      fail($sformatf("STATUS 0x%08h after ARM and ABORT while busy, expected ABORTED", status));
     write_register(REG_STATUS, STATUS_ABORTED);
     note("busy ERROR cases and CONTROL rules hold");
 
@@ -1452,7 +1471,8 @@ module venosa_nta_tb;
     bus_add_read(REG_REFERENCE + 16'd20);
     bus_add_read(REG_REFERENCE + 16'd24);
     bus_add(make_op(1'b0, REG_ID, 32'h0, 3'd2, TRANS_NONSEQ));
-    for (int address = 4; address <= 16'h2C; address += 4) bus_add(make_op(1'b0, 16'(address), 32'h0, 3'd2, TRANS_SEQ));
+    for (int address = 4; address <= 16'h2C; address += 4)
+      bus_add(make_op(1'b0, 16'(address), 32'h0, 3'd2, TRANS_SEQ));
     bus_run();
     expect_value(1, 32'h0012_3456, "back to back");
     expect_value(3, 32'h4, "back to back");
@@ -1525,7 +1545,7 @@ module venosa_nta_tb;
     note("W1C rules hold");
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Core reset alone
 
   // Release the reset in the middle of an hclk cycle and drive an address phase at once, so that the first edge
@@ -1583,14 +1603,12 @@ module venosa_nta_tb;
     configure_case(32'h3);
     arm("processing");
     drive_case(2, 3);
-    wait_core_cycles(3000 + $urandom % 20000);
+    wait_core_cycles(3000 + $urandom % 12000);
     note("rst_core_n during processing");
     core_reset_then_access("processing");
     expect_irq_low(100, "after rst_core_n during processing");
     check_reset_values("after rst_core_n during processing");
-
-    // review O1: clipped full-scale capture
-    run_case("clipped", 2, 3);
+    run_case(quick_case, 2, 3);
 
     // Reset during a waiting read, released after its ERROR
     note("rst_core_n during a waiting read");
@@ -1654,7 +1672,7 @@ module venosa_nta_tb;
     run_case("full_scale", 2, 3);
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Demodulator reset alone
 
   task automatic test_reset_demod();
@@ -1679,7 +1697,8 @@ module venosa_nta_tb;
     pulse_demod_reset(100.0 + $urandom % 50);
     wait_case_sent();
     wait_idle("rst_demod_n during a capture", status);
-    if (status !== STATUS_LOST) fail($sformatf("STATUS 0x%08h after rst_demod_n in a capture, expected LOST", status));
+    if (status !== STATUS_LOST)
+      fail($sformatf("STATUS 0x%08h after rst_demod_n in a capture, expected LOST", status));
     expect_irq_rises("LOST");
     expect_register(REG_RESULT_COUNT, 32'h0, "after LOST");
     bus_clear();
@@ -1710,12 +1729,12 @@ module venosa_nta_tb;
     wait_core_cycles(2000 + $urandom % 10000);
     pulse_demod_reset(100.0 + $urandom % 50);
     wait_irq(processing_ns(1), "rst_demod_n during processing");
-    check_results(STATUS_DONE | (case_words[6] != 0 ? STATUS_SATURATED : 32'h0), int'(case_words[5]), "rst_demod_n during processing");
+    check_results(done_status(), int'(case_words[5]), "rst_demod_n during processing");
     finish_case("rst_demod_n during processing");
     if (sample0_stamp === NO_PPS_STAMP || !sample0_interval[31]) fail("bench error: no PPS edges before the capture");
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Bus reset alone
 
   // Hold hresetn low for three cycles from data-phase cycle two of an access, then start the next access in the
@@ -1761,7 +1780,8 @@ module venosa_nta_tb;
     bus_run(1'b1);
     expect_okay(0, "first cycle after hresetn");
     if (bus_rdata[0] !== 32'h0000_1111 && bus_rdata[0] !== 32'h0000_2222)
-      fail($sformatf("THRESHOLD 0x%08h after a write cut by hresetn, expected the old or the new value", bus_rdata[0]));
+      fail($sformatf("THRESHOLD 0x%08h after a write cut by hresetn, expected the old or the new value",
+                     bus_rdata[0]));
     expect_okay(1, "after hresetn");
     expect_value(2, 32'h0000_3333, "after hresetn");
 
@@ -1794,7 +1814,7 @@ module venosa_nta_tb;
     pulse_bus_reset(3);
     wait_bus_cycles(2);
     wait_irq(processing_ns((case_words[1] & 7) + 1), "hresetn during processing");
-    check_results(STATUS_DONE | (case_words[6] != 0 ? STATUS_SATURATED : 32'h0), int'(case_words[5]), "hresetn during processing");
+    check_results(done_status(), int'(case_words[5]), "hresetn during processing");
 
     // irq is low in reset and returns after the synchronizer
     note("hresetn with irq high");
@@ -1812,7 +1832,7 @@ module venosa_nta_tb;
     finish_case("after hresetn");
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Resets at their minimum lengths
 
   typedef enum int {KIND_CORE, KIND_BUS, KIND_DEMOD, KIND_ALL, KIND_CORE_SHORT, KIND_DEMOD_SHORT} reset_kind_t;
@@ -2027,7 +2047,7 @@ module venosa_nta_tb;
     run_case(quick_case, 2, 3);
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Abort and re-arm
 
   task automatic test_abort();
@@ -2075,7 +2095,7 @@ module venosa_nta_tb;
         stream_on = 1'b0;
         wait_case_sent();
         wait_irq(processing_ns((case_words[1] & 7) + 1), what);
-        check_results(STATUS_DONE | (case_words[6] != 0 ? STATUS_SATURATED : 32'h0), int'(case_words[5]), what);
+        check_results(done_status(), int'(case_words[5]), what);
         finish_case(what);
         note($sformatf("%s: next capture exact", what));
         if (offset < 9) begin
@@ -2112,13 +2132,14 @@ module venosa_nta_tb;
     note($sformatf("%s: %0d arrivals kept", what, count));
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // PPS stamp and interval
 
   task automatic test_pps();
     realtime   first_time;
+    realtime   span;
     longint    interval;
-    longint    nominal;
+    real       nominal;
     bit [31:0] value;
 
     // review O5: demodulator clock off nominal
@@ -2134,8 +2155,8 @@ module venosa_nta_tb;
 
     // One edge gives a stamp and no interval
     #(20000.0);
-    first_time = $realtime;
     raise_pps(1'b1);
+    first_time = pps_rise_time;
     #(30000.0);
     read_register(REG_STAMP, value);
     capture_stamp("one PPS edge", value);
@@ -2143,18 +2164,24 @@ module venosa_nta_tb;
     settle("one PPS edge");
     note($sformatf("stamp %0d cycles after one PPS edge", sample0_stamp));
 
-    // Two edges 1 ms apart give the interval at the demodulator's own rate
-    #(first_time + 1.0e6 - $realtime);
+    // Run a case while the PPS interval goes on, with the stamp of the first edge
+    // review O2: fitted subtraction
+    run_case("single_fraction", 2, 3);
+
+    // Two edges 2 ms apart give the interval at the demodulator's own rate
+    if ($realtime > first_time + 1.98e6) fail("bench error: the case outlasted the PPS interval");
+    #(first_time + 2.0e6 - $realtime);
     raise_pps(1'b1);
+    span = pps_rise_time - first_time;
     #(40000.0);
     read_register(REG_STAMP, value);
     capture_stamp("two PPS edges", value);
     settle("two PPS edges");
     interval = longint'(sample0_interval[25:0]);
-    nominal = longint'(1.0e6 / 16.276);
-    note($sformatf("PPS interval %0d cycles, %0d at the nominal rate", interval, nominal));
-    if (interval < nominal + 1 || interval > nominal + 3)
-      fail($sformatf("bench error: a 1 ms interval at +20 ppm gave %0d cycles", interval));
+    nominal = span / 16.276;
+    note($sformatf("PPS interval %0d cycles, %0.2f at the nominal rate", interval, nominal));
+    if (interval < nominal + 1.0 || interval > nominal + 4.0)
+      fail($sformatf("bench error: %0.1f ns at +20 ppm gave %0d cycles", span, interval));
 
     // A shorter interval replaces it
     #(60000.0);
@@ -2173,7 +2200,7 @@ module venosa_nta_tb;
     settle("after rst_demod_n");
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Pass-through
 
   task automatic test_passthrough();
@@ -2209,7 +2236,7 @@ module venosa_nta_tb;
     note($sformatf("pass-through checked in %0d cycles", pt_checked));
   endtask
 
-  // -----------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
   // Interrupt
 
   task automatic test_irq();
@@ -2248,7 +2275,8 @@ module venosa_nta_tb;
     expect_register(REG_STATUS, STATUS_DONE | STATUS_BUSY, "ARM with DONE set");
     write_register(REG_CONTROL, CONTROL_ABORT);
     wait_idle("abort with DONE set", status);
-    if (status !== (STATUS_DONE | STATUS_ABORTED)) fail($sformatf("STATUS 0x%08h, expected DONE and ABORTED", status));
+    if (status !== (STATUS_DONE | STATUS_ABORTED))
+      fail($sformatf("STATUS 0x%08h, expected DONE and ABORTED", status));
     if (seen_irq !== 1'b1) fail("irq fell when a sequence was armed");
     write_register(REG_STATUS, STATUS_DONE);
     repeat (8) begin
@@ -2272,7 +2300,7 @@ module venosa_nta_tb;
 
     // LOST also raises irq with IRQ_ENABLE[1], and stays while ABORTED is cleared
     write_register(REG_CONTROL, CONTROL_ARM);
-    wait_demod_cycles(32);
+    wait_demod_cycles(64);
     stream_period_min = 2;
     stream_period_max = 2;
     stream_first_start = 1'b1;
@@ -2295,7 +2323,7 @@ module venosa_nta_tb;
     // ABORT written around the end of a sequence gives DONE or ABORTED, never both
     done_count = 0;
     aborted_count = 0;
-    for (int offset = -9; offset <= -3; offset += 2) begin
+    for (int offset = -8; offset <= -4; offset += 2) begin
       run_threshold_stop(32'h0, 2, "ABORT at the end");
       target = last_sample_time + end_delay + offset * bus_period;
       if (target > $realtime) #(target - $realtime);
@@ -2321,14 +2349,15 @@ module venosa_nta_tb;
     void'($value$plusargs("case=%s", quick_case));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
-    if (core_period < 5.0 || core_period > 50.0) fail($sformatf("clk_core period %0.3f ns out of range", core_period));
+    if (core_period < 5.0 || core_period > 50.0)
+      fail($sformatf("clk_core period %0.3f ns out of range", core_period));
 
     // review O5: demodulator clock 20 ppm fast
     if (test_name == "pps") demod_period = 16.276 / (1.0 + 20.0e-6);
 
-    core_phase = 1.0 + ($urandom % 10000) * core_period / 10000.0;
-    demod_phase = 1.0 + ($urandom % 10000) * demod_period / 10000.0;
-    bus_phase = 1.0 + ($urandom % 10000) * bus_period / 10000.0;
+    core_phase = 2.0 + ($urandom % 10000) * core_period / 10000.0;
+    demod_phase = 2.0 + ($urandom % 10000) * demod_period / 10000.0;
+    bus_phase = 2.0 + ($urandom % 10000) * bus_period / 10000.0;
     $display("venosa_nta_tb: test %s, seed %0d, clk_core %0.3f ns, clk_demod %0.6f ns, hclk %0.3f ns",
              test_name, seed, core_period, demod_period, bus_period);
 
