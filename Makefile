@@ -1,0 +1,149 @@
+# Venosa-NTA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+# One folder per run under build/flow; RUN names it.
+RUN ?= main
+CPUS ?= 0-7
+# A study run can freeze the RTL with 'make snapshot' and RTL=$(RUN_DIR)/rtl.
+RTL ?= rtl
+NUM_CORES ?= 8
+FLOW_BUILD := build/flow
+RUN_DIR := $(FLOW_BUILD)/$(RUN)
+RESULTS := $(RUN_DIR)/results/sky130hd/venosa_nta/base
+REPORTS := $(RUN_DIR)/reports/sky130hd/venosa_nta/base
+LOGS := $(RUN_DIR)/logs/sky130hd/venosa_nta/base
+DESIGN_CONFIG := $(CURDIR)/flow/venosa_nta/config.mk
+
+# Floorplan sizes given on the command line reach the own scripts too.
+FLOORPLAN_SETTINGS := FLOORPLAN_MARGIN FLOORPLAN_STRIP FLOORPLAN_WEST_CENTRE FLOORPLAN_EAST_CENTRE FLOORPLAN_CHANNELS FLOORPLAN_HALO \
+	FLOORPLAN_FENCES
+$(foreach name,$(FLOORPLAN_SETTINGS),$(if $(filter command line,$(origin $(name))),$(eval export $(name))))
+
+# kit views
+KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+GRADE_DIR := $(FLOW_BUILD)/grade
+
+# Synthesis maps against the slow corner. LIB_FILES is given on the command
+# line because the platform's config.mk assigns it unconditionally.
+ORFS := taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(RUN_DIR) \
+	NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL)) \
+	LIB_FILES="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/$(GRADE_DIR)/$(notdir $(SRAM_LIB))"
+
+OPENROAD := taskset -c $(CPUS) openroad -no_init -threads $(NUM_CORES) -exit
+CHECK_ENV := PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(CURDIR)/$(RESULTS) \
+	FLOW_REPORTS=$(CURDIR)/$(REPORTS) FLOW_SETTINGS=flow/venosa_nta/config.mk
+CHECK_ODB ?= 3_place.odb
+BAD_CASES := tests/cases/floorplan_wrong_layer.mk tests/cases/floorplan_flipped_macro.tcl
+
+.PHONY: snapshot grade synth floorplan place groute ci-flow floorplan-check floorplan-check-bad clean-run
+
+# ---------------------------------------------------------------------------
+# Physical flow
+
+snapshot:
+	mkdir -p $(RUN_DIR)/rtl
+	cp -p rtl/*.v $(RUN_DIR)/rtl/
+
+grade: $(GRADE_DIR)/grade.sdc
+
+$(GRADE_DIR)/grade.sdc: flow/grade/make_grade.tcl
+	tclsh flow/grade/make_grade.tcl $(GRADE_DIR) $(TECH_LEF) \
+		$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+
+synth: grade
+	$(ORFS) synth
+
+floorplan: grade
+	$(ORFS) floorplan
+
+place: grade
+	$(ORFS) place
+	$(CHECK_ENV) FLOW_ODB=3_place.odb $(OPENROAD) flow/venosa_nta/report_timing.tcl 2>&1 | tee $(LOGS)/place_timing.log
+
+groute: grade
+	$(ORFS) place
+	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+	python3 flow/venosa_nta/picture.py $(REPORTS)/groute_map.txt $(REPORTS)/placement.png $(REPORTS)/demand.png
+
+# CI stops at global placement, with the chains stitched.
+ci-flow: grade
+	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+	$(CHECK_ENV) FLOW_ODB=3_3_place_gp.odb $(OPENROAD) flow/venosa_nta/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check.log
+	$(CHECK_ENV) FLOW_ODB=3_3_place_gp.odb $(OPENROAD) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+
+floorplan-check:
+	$(CHECK_ENV) $(OPENROAD) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+
+# Each bad case must make the check fail with its own message.
+floorplan-check-bad:
+	@for bad in $(BAD_CASES); do \
+		settings=flow/venosa_nta/config.mk; edit=; \
+		case $$bad in *.mk) settings="$$settings $$bad";; *.tcl) edit=$$bad;; esac; \
+		expected=$$(sed -n 's/^# expect: //p' $$bad); \
+		echo "floorplan-check-bad: $$bad"; \
+		if $(CHECK_ENV) FLOW_ODB=$(CHECK_ODB) FLOW_SETTINGS="$$settings" CHECK_CASE=$$edit \
+			$(OPENROAD) tests/floorplan/check_floorplan.tcl > $(LOGS)/bad_$$(basename $$bad).log 2>&1; then \
+			echo "floorplan-check-bad: $$bad passed the check"; exit 1; \
+		fi; \
+		grep -F "$$expected" $(LOGS)/bad_$$(basename $$bad).log \
+			|| { echo "floorplan-check-bad: $$bad failed without '$$expected'"; exit 1; }; \
+	done
+	@echo "floorplan-check-bad: every bad case was caught"
+
+clean-run:
+	rm -rf $(RUN_DIR)
+
+# ---------------------------------------------------------------------------
+# Simulation and models
+
+SIGNOFF_CONFIG := signoff/venosa_nta.toml
+
+.PHONY: model cases cells xcheck xcheck-bad bench mutants early ci
+
+# reference model self-checks
+model:
+	python3 model/test_model.py
+
+# regenerate the case files, then check them against the model
+cases:
+	python3 tests/cases/gen_cases.py
+	python3 model/venosa_nta_model.py tests/cases/*.hex
+
+# cell count at each zoom lane count
+cells:
+	mkdir -p build/cells
+	for lanes in 1 2 3 4; do ZOOM_LANES=$$lanes yosys -q -c scripts/count_cells.ys.tcl; done
+	grep -H "cells$$" build/cells/lanes_*.stat
+
+# four-state reset check, and its bad input
+xcheck:
+	tests/xcheck/run.sh
+
+xcheck-bad:
+	if tests/xcheck/run.sh --no-reset; then echo "xcheck-bad: a bench without reset passed"; exit 1; fi
+	@echo "xcheck-bad: the bench without reset failed, as it must"
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
+
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early-$(RUN)
+
+# the README's test command
+ci: model xcheck xcheck-bad
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	$(MAKE) ci-flow RUN=ci CPUS=0-7
+	$(MAKE) floorplan-check-bad RUN=ci CHECK_ODB=3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/results/sky130hd/venosa_nta/base/3_3_place_gp.odb --out build/signoff/early
