@@ -27,3 +27,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the flow"
+
+# Ports that the specification gives no budget. Scan budgets are the
+# project's own, and shift mode times every port against its 40 ns clocks.
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = ["clk_core", "clk_demod", "hclk", "rst_core_n", "rst_demod_n", "pps"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
