@@ -54,7 +54,10 @@ or run that covers it.
        gives :math:`|c| = 8.05\cdot 10^{11}`, beyond a 40-bit sum.
      - medium
      - Zoom sums are 44 bits, and the specification states the bound.
-     - Bench case ``full_scale``.
+     - Bench case ``full_scale`` (largest :math:`|c|` of
+       :math:`3.9\cdot 10^{11}`, since block floating point keeps a flat
+       spectrum near 11,600) and the model check ``test_zoom_sum_exact``,
+       whose constructed residual reaches :math:`2^{40.9}`.
    * - O5
      - A demodulator clock at +20 ppm, 0.8 s after the PPS edge, gives a stamp
        16 µs late when it is scaled at the nominal rate.
