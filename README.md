@@ -56,7 +56,7 @@ cases, the full RTL of every unit, the bench with eleven runs, the four-state
 reset check, the constraints by mode, the grade script and the flow through
 global placement and global route.
 
-Open, each with its figure above or in `tb/pending` and `signoff/pending`:
+Open, each with its figure above or in `signoff/pending`:
 
 - The cell count is 49,484 against about 38,000, because the full-precision
   complex multipliers and the peak search's power units are larger than
