@@ -24,21 +24,21 @@ height, and the strips take what is left of the width.
 Results
 -------
 
-==================================  ===========  ===========
-figure                              r1           r2
-==================================  ===========  ===========
-outline                             3,059 x 1,590  3,047 x 1,390
-aspect                              1.92         2.19
-utilization                         32.1%        45.2%
-west-centre column at synthesis     45.8%        55.2%
-east-centre column at synthesis     54.3%        55.1%
-clk_core setup, ss, placed          +1.146 ns    +0.036 ns
-clk_demod setup, ss, placed         +4.328 ns    +4.127 ns
-hclk setup, ss, placed              +6.167 ns    +6.590 ns
-hold, ff, placed (worst clock)      +0.137 ns    +0.135 ns
-global-route overflow               158,724      166,936
-global-route wirelength             12.04 m      9.10 m
-==================================  ===========  ===========
+==================================  ========================  ========================
+figure                              r1                        r2
+==================================  ========================  ========================
+outline                             3,059 x 1,590             3,047 x 1,390
+aspect                              1.92                      2.19
+utilization                         32.1%                     45.2%
+west-centre column at synthesis     45.8%                     55.2%
+east-centre column at synthesis     54.3%                     55.1%
+clk_core setup, ss, placed          +1.146 ns                 +0.036 ns
+clk_demod setup, ss, placed         +4.328 ns                 +4.127 ns
+hclk setup, ss, placed              +6.167 ns                 +6.590 ns
+hold, ff, placed (worst clock)      +0.137 ns                 +0.135 ns
+global-route overflow               158,724                   166,936
+global-route wirelength             12.04 m                   9.10 m
+==================================  ========================  ========================
 
 The router's final table::
 
