@@ -62,9 +62,11 @@ Open, each with its figure above or in `signoff/pending`:
   complex multipliers and the peak search's power units are larger than
   planned.
 - Mutants: 25 of 30 caught, one short of the bar.
-- Global routing overflows in the logic columns at both outlines tried so far.
-  The flow's speed-oriented synthesis doubles the cell count. Study runs with
-  an area-oriented synthesis are in progress.
+- Global routing overflows in the logic columns in every run so far. The
+  flow's speed-oriented synthesis doubles the cell count and gives 158,724
+  (r1). The stock mapping halves the cells and gives 28,022 (r4), but its
+  ripple-carry accumulators leave the core clock at −7.588 ns after placement.
+  The utilization at the committed outline is 27.2% against 45%.
 - Routing, the clock tree, scan stitching and the full sign-off run are the
   next milestone.
 
