@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/main/results/sky130hd/venosa_nta/base/1_synth.v"
+synth = "build/flow/main/results/sky130hd/venosa_nta/base/1_2_yosys.v"
 odb = "build/flow/main/results/sky130hd/venosa_nta/base/6_final.odb"
 gds = "build/flow/main/results/sky130hd/venosa_nta/base/6_final.gds"
 
@@ -20,7 +20,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[timing.macro_pin]]
 name = ["*.sram/addr0*", "*.sram/addr1*", "*.sram/wmask0*"]
-reason = "the kit's view allows 0.04 ns of transition, which no cell meets at ss; the constraints hold these pins to the limit that the setup table covers"
+reason = "the kit's view allows 0.04 ns of transition, which no cell meets at ss; the constraints hold these pins to the design limit of 0.75 ns, and the setup table is flat over its range"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
