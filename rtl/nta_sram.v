@@ -106,7 +106,8 @@ module nta_sram #(
             always @(*)
                 p1_read_data = 32'd0;
 
-            assign p1_macro_clk = 1'b0;
+            // Clock the idle port, so its pins are timed like the used ones.
+            assign p1_macro_clk = clk;
             assign p1_macro_select_n = 1'b1;
             assign p1_macro_address = 9'd0;
         end

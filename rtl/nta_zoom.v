@@ -41,7 +41,9 @@ module nta_zoom #(
     reg  [4:0]  first_point;
     reg  [16:0] pass_tau;
     reg         capture;
+    reg         square_load;
     reg         square_running;
+    reg  [1:0]  square_finish;
     reg         square_ready;
     reg  [2:0]  square_remaining;
 
@@ -129,60 +131,95 @@ module nta_zoom #(
 
     // Capture once the squarer has taken every lane of the previous pass,
     // because the capture overwrites their held sums.
+    wire square_idle;
     wire capture_ready;
 
-    assign capture_ready = state == CAPTURE && !square_running && !square_ready && square_remaining == 3'd0;
+    assign square_idle = !square_load && !square_running && square_finish == 2'd0 && !square_ready;
+    assign capture_ready = state == CAPTURE && square_idle && square_remaining == 3'd0;
 
-    // squarer: c_r^2 + c_i^2, one bit of each operand per cycle, LSB first
+    // squarer: c_r^2 + c_i^2, one bit of each magnitude per cycle, LSB first
     reg  [5:0]  square_bit;
     reg  [1:0]  square_lane;
     reg  [43:0] operand_real;
     reg  [43:0] operand_imag;
     reg         real_bit;
     reg         imag_bit;
-    reg         sign_step;
+    reg  [44:0] square_sum;
+    reg  [44:0] square_carry;
+    reg         finish_carry;
     reg  [44:0] square_high;
     reg  [43:0] square_low;
-    wire        square_load;
     wire        square_last;
     wire [5:0]  next_bit;
     wire [43:0] loaded_real;
     wire [43:0] loaded_imag;
-    wire [45:0] real_term;
-    wire [45:0] imag_term;
-    wire [1:0]  sign_carries;
-    wire [45:0] square_step;
+    wire [43:0] magnitude_real;
+    wire [43:0] magnitude_imag;
+    wire [44:0] real_start;
+    wire [44:0] imag_start;
+    wire [44:0] real_term;
+    wire [44:0] imag_term;
+    wire [44:0] first_sum;
+    wire [44:0] first_carry;
+    wire [45:0] second_sum;
+    wire [45:0] second_carry;
+    wire [22:0] finish_low;
+    wire [23:0] finish_high;
     wire        isqrt_start;
     wire        isqrt_busy;
     wire        isqrt_done;
     wire [43:0] root;
 
-    assign square_load = !square_running && !square_ready && square_remaining != 3'd0;
     assign square_last = square_bit == 6'd43;
     assign next_bit = square_bit + 1'b1;
     assign loaded_real = lane_sums_real[44 * square_lane +: 44];
     assign loaded_imag = lane_sums_imag[44 * square_lane +: 44];
-    assign isqrt_start = square_ready && !isqrt_busy;
 
-    // The top bit of a two's complement operand weighs -2^43, so its term is
-    // subtracted, as the inverted operand plus one.
-    assign real_term = real_bit ? {{2{operand_real[43] ^ sign_step}}, operand_real ^ {44{sign_step}}} : 46'd0;
-    assign imag_term = imag_bit ? {{2{operand_imag[43] ^ sign_step}}, operand_imag ^ {44{sign_step}}} : 46'd0;
-    assign sign_carries = {1'b0, sign_step & real_bit} + {1'b0, sign_step & imag_bit};
-    assign square_step = {square_high[44], square_high} + real_term + imag_term + {44'd0, sign_carries};
+    // Hold off a new root in the cycle of done, because the adder takes the
+    // root in the cycle after.
+    assign isqrt_start = square_ready && !isqrt_busy && !isqrt_done;
+
+    // A negative sum c is squared as (m + 1)^2 with m = ~c, so the operands
+    // stay positive and the sums start at 2m + 1.
+    assign magnitude_real = loaded_real ^ {44{loaded_real[43]}};
+    assign magnitude_imag = loaded_imag ^ {44{loaded_imag[43]}};
+    assign real_start = loaded_real[43] ? {magnitude_real, 1'b1} : 45'd0;
+    assign imag_start = loaded_imag[43] ? {magnitude_imag, 1'b1} : 45'd0;
+
+    // Add both terms in carry-save form. The pair stays below 2^45, so the
+    // top bit of the new carry is always zero and is dropped.
+    assign real_term = real_bit ? {1'b0, operand_real} : 45'd0;
+    assign imag_term = imag_bit ? {1'b0, operand_imag} : 45'd0;
+    assign first_sum = square_sum ^ square_carry ^ real_term;
+    assign first_carry = (square_sum & square_carry) | (square_sum & real_term) | (square_carry & real_term);
+    assign second_sum = {1'b0, first_sum} ^ {first_carry, 1'b0} ^ {1'b0, imag_term};
+    assign second_carry = ({1'b0, first_sum} & {first_carry, 1'b0}) | ({1'b0, first_sum} & {1'b0, imag_term}) | ({first_carry, 1'b0} & {1'b0, imag_term});
+
+    // final add in two halves
+    assign finish_low = {1'b0, square_sum[21:0]} + {1'b0, square_carry[21:0]};
+    assign finish_high = {square_sum[44:22], 1'b1} + {square_carry[44:22], finish_carry};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            square_load <= 1'b0;
             square_running <= 1'b0;
+            square_finish <= 2'd0;
             square_ready <= 1'b0;
             square_bit <= 6'd0;
             square_remaining <= 3'd0;
             square_lane <= 2'd0;
         end else if (abort) begin
+            square_load <= 1'b0;
             square_running <= 1'b0;
+            square_finish <= 2'd0;
             square_ready <= 1'b0;
             square_remaining <= 3'd0;
         end else begin
+            // Take lane 0 in the cycle after the capture, the first cycle
+            // of LOAD, before its accumulator clears.
+            square_load <= capture_ready || (isqrt_start && square_remaining != 3'd0);
+            square_finish <= {square_finish[0], square_running && square_last};
+
             if (capture_ready) begin
                 square_remaining <= pass_lanes;
                 square_lane <= 2'd0;
@@ -195,30 +232,46 @@ module nta_zoom #(
                 square_bit <= next_bit;
                 if (square_last) begin
                     square_running <= 1'b0;
-                    square_ready <= 1'b1;
                 end
+            end
+
+            if (square_finish[1]) begin
+                square_ready <= 1'b1;
             end else if (isqrt_start) begin
                 square_ready <= 1'b0;
             end
         end
     end
 
-    // Select each operand bit one cycle ahead, so the wide adder has only
-    // the term gating in front of it.
+    // Select each operand bit one cycle ahead, so the compressor has only
+    // the term gating in front of it. Bit 43 of a magnitude is zero, so the
+    // last cycle only shifts.
     always @(posedge clk) begin
         if (square_load) begin
-            operand_real <= loaded_real;
-            operand_imag <= loaded_imag;
-            real_bit <= loaded_real[0];
-            imag_bit <= loaded_imag[0];
-            sign_step <= 1'b0;
-            square_high <= 45'd0;
+            operand_real <= magnitude_real;
+            operand_imag <= magnitude_imag;
+            real_bit <= magnitude_real[0];
+            imag_bit <= magnitude_imag[0];
         end else if (square_running) begin
             real_bit <= operand_real[next_bit];
             imag_bit <= operand_imag[next_bit];
-            sign_step <= next_bit == 6'd43;
-            square_high <= square_step[45:1];
-            square_low <= {square_step[0], square_low[43:1]};
+            square_low <= {second_sum[0], square_low[43:1]};
+        end
+
+        if (square_load) begin
+            square_sum <= real_start;
+            square_carry <= imag_start;
+        end else if (square_running) begin
+            square_sum <= second_sum[45:1];
+            square_carry <= second_carry[44:0];
+        end
+
+        if (square_finish[0]) begin
+            square_high[21:0] <= finish_low[21:0];
+            finish_carry <= finish_low[22];
+        end
+        if (square_finish[1]) begin
+            square_high[44:22] <= finish_high[23:1];
         end
     end
 
@@ -239,27 +292,39 @@ module nta_zoom #(
     reg  [4:0]  point_count;
     reg  [3:0]  best_index;
     reg         above_pending;
-    reg         track;
     reg  [44:0] best_value;
     reg  [47:0] below_value;
     reg  [43:0] above_value;
     reg  [44:0] previous_value;
+    reg         write_fit;
+    reg         write_previous;
+    reg         write_best;
+    reg         write_below;
+    reg         write_above;
+    wire        track;
     wire        new_best;
+    wire        fit_result;
 
     // one adder for the comparisons, the fit and the dividend
     reg         divide_imag;
+    reg         divide_wait;
     reg  [2:0]  fit_step;
-    reg         fit_second;
+    reg         fit_waiting;
     reg         offset_negative;
     reg  [2:0]  offset_count;
+    reg  [4:0]  adder_pipe;
     reg  [47:0] operand_x;
     reg  [47:0] operand_y;
     reg  [47:0] next_x;
     reg  [47:0] next_y;
     reg         adder_subtract;
+    reg  [24:0] adder_low;
+    reg  [47:0] adder_result;
+    wire        adder_request;
+    wire        adder_done;
     wire [43:0] final_sum;
-    wire [48:0] adder_total;
-    wire [47:0] adder_result;
+    wire [25:0] low_total;
+    wire [24:0] high_total;
     wire        fit_edge;
     wire        fit_finished;
     wire [3:0]  offset;
@@ -267,8 +332,7 @@ module nta_zoom #(
 
     // Fit steps: N/4 = above - below and its magnitude e, then -a = below -
     // best, c = best - above, D = c + a, then r = 8e - D reduced by 2D while
-    // it stays non-negative. The count of reductions is |o|. Each step takes
-    // two cycles, because the operands are registered before the adder.
+    // it stays non-negative. The count of reductions is |o|.
     assign final_sum = divide_imag ? lane_sums_imag[43:0] : lane_sums_real[43:0];
 
     always @(*) begin
@@ -312,23 +376,47 @@ module nta_zoom #(
         endcase
     end
 
-    always @(posedge clk) begin
-        operand_x <= next_x;
-        operand_y <= next_y;
-        adder_subtract <= state != DIVIDE;
+    // The operands are registered in the cycle after a request, then the low
+    // half with its carry, then the result, four cycles after the request.
+    // The registers that take the result are written one cycle later still.
+    assign adder_request = (isqrt_done && state != IDLE) || (state == FIT && !fit_waiting && !fit_finished) || (state == DIVIDE && divide_wait);
+    assign adder_done = adder_pipe[3];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            adder_pipe <= 5'd0;
+        end else if (abort) begin
+            adder_pipe <= 5'd0;
+        end else begin
+            adder_pipe <= {adder_pipe[3:0], adder_request};
+        end
     end
 
-    assign adder_total = {operand_x, 1'b1} + {operand_y ^ {48{adder_subtract}}, adder_subtract};
-    assign adder_result = adder_total[48:1];
+    assign low_total = {1'b0, operand_x[23:0], 1'b1} + {1'b0, operand_y[23:0] ^ {24{adder_subtract}}, adder_subtract};
+    assign high_total = {operand_x[47:24], 1'b1} + {operand_y[47:24] ^ {24{adder_subtract}}, adder_low[24]};
+
+    always @(posedge clk) begin
+        if (adder_pipe[0]) begin
+            operand_x <= next_x;
+            operand_y <= next_y;
+            adder_subtract <= state != DIVIDE;
+        end
+        adder_low <= low_total[25:1];
+        adder_result <= {high_total[24:1], adder_low[23:0]};
+    end
+
+    // A comparison can only finish outside FIT and DIVIDE, because FIT
+    // starts after the last magnitude is ranked.
+    assign track = adder_done && state != FIT && state != DIVIDE;
+    assign fit_result = adder_done && state == FIT;
     assign new_best = point_count == 5'd0 || adder_result[47];
     assign fit_edge = best_index == 4'd0 || best_index == 4'd15;
-    assign fit_finished = state == FIT && (fit_edge || (fit_step == 3'd6 && fit_second && (below_value[47] || offset_count == 3'd4)));
+    assign fit_finished = state == FIT && (fit_edge || (fit_step == 3'd6 && !fit_waiting && (below_value[47] || offset_count == 3'd4)));
     assign offset = offset_negative ? 4'd0 - {1'b0, offset_count} : {1'b0, offset_count};
     assign fitted_lag = {peak_lag, 6'd0} - 17'd64 + {10'd0, best_index, 3'd0} + {{13{offset[3]}}, offset};
 
     // divider
     reg         divider_start;
-    reg         divide_wait;
     reg         saturation_seen;
     wire        divider_done;
     wire [15:0] quotient;
@@ -367,9 +455,8 @@ module nta_zoom #(
             point_count <= 5'd0;
             best_index <= 4'd0;
             above_pending <= 1'b0;
-            track <= 1'b0;
             fit_step <= 3'd0;
-            fit_second <= 1'b0;
+            fit_waiting <= 1'b0;
             offset_negative <= 1'b0;
             offset_count <= 3'd0;
             divider_start <= 1'b0;
@@ -382,7 +469,6 @@ module nta_zoom #(
             done <= 1'b0;
             saturated <= 1'b0;
             divider_start <= 1'b0;
-            track <= isqrt_done && state != IDLE && !abort;
 
             // compare each magnitude with the best, in order of m
             if (track) begin
@@ -449,7 +535,7 @@ module nta_zoom #(
 
                     MAGNITUDES: begin
                         fit_step <= 3'd0;
-                        fit_second <= 1'b0;
+                        fit_waiting <= 1'b0;
                         offset_negative <= 1'b0;
                         offset_count <= 3'd0;
                         if (point_count == POINTS) begin
@@ -457,14 +543,19 @@ module nta_zoom #(
                         end
                     end
 
+                    // Each step requests the adder, then waits until its
+                    // result is written.
                     FIT: begin
-                        fit_second <= !fit_second;
                         if (fit_finished) begin
                             state <= LOAD;
                             load_second <= 1'b0;
                             lanes_running <= 1'b1;
                             final_pass <= 1'b1;
-                        end else if (fit_second) begin
+                        end else if (!fit_waiting) begin
+                            fit_waiting <= 1'b1;
+                        end else if (adder_pipe[4]) begin
+                            fit_waiting <= 1'b0;
+                        end else if (adder_done) begin
                             if (fit_step == 3'd0) begin
                                 offset_negative <= adder_result[47];
                             end
@@ -476,15 +567,15 @@ module nta_zoom #(
                         end
                     end
 
-                    // The operands of each division are registered in the
-                    // cycle before its start.
+                    // Each division starts once the adder has its dividend.
                     DIVIDE: begin
                         if (divide_wait) begin
                             divide_wait <= 1'b0;
-                            divider_start <= 1'b1;
                         end else if (energy == 26'd0) begin
                             state <= IDLE;
                             done <= 1'b1;
+                        end else if (adder_done) begin
+                            divider_start <= 1'b1;
                         end else if (divider_done) begin
                             if (!divide_imag) begin
                                 divide_imag <= 1'b1;
@@ -528,26 +619,37 @@ module nta_zoom #(
         end
     end
 
-    // best point registers and fit results
+    // Write the best point registers and the fit results from enables
+    // registered in the cycle of the result, to keep the wide enables off
+    // the adder and the sequencer.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_fit <= 1'b0;
+            write_previous <= 1'b0;
+            write_best <= 1'b0;
+            write_below <= 1'b0;
+            write_above <= 1'b0;
+        end else begin
+            write_fit <= state == FIT;
+            write_previous <= track || (fit_result && (fit_step == 3'd0 || (fit_step == 3'd1 && offset_negative)));
+            write_best <= (track && new_best) || (fit_result && (fit_step == 3'd3 || fit_step == 3'd4));
+            write_below <= (track && new_best) || (fit_result && (fit_step == 3'd2 || fit_step >= 3'd5));
+            write_above <= track && !new_best && above_pending;
+        end
+    end
+
     always @(posedge clk) begin
-        if (track) begin
-            previous_value <= {1'b0, operand_y[43:0]};
-            if (new_best) begin
-                best_value <= {1'b0, operand_y[43:0]};
-                below_value <= {3'd0, previous_value};
-            end else if (above_pending) begin
-                above_value <= operand_y[43:0];
-            end
-        end else if (state == FIT && fit_second && !fit_edge) begin
-            case (fit_step)
-                3'd0: previous_value <= adder_result[44:0];
-                3'd1: previous_value <= offset_negative ? adder_result[44:0] : previous_value;
-                3'd2: below_value <= adder_result;
-                3'd3: best_value <= adder_result[44:0];
-                3'd4: best_value <= adder_result[44:0];
-                3'd5: below_value <= adder_result;
-                default: below_value <= (below_value[47] || offset_count == 3'd4) ? below_value : adder_result;
-            endcase
+        if (write_previous) begin
+            previous_value <= write_fit ? adder_result[44:0] : {1'b0, operand_y[43:0]};
+        end
+        if (write_best) begin
+            best_value <= write_fit ? adder_result[44:0] : {1'b0, operand_y[43:0]};
+        end
+        if (write_below) begin
+            below_value <= write_fit ? adder_result : {3'd0, previous_value};
+        end
+        if (write_above) begin
+            above_value <= operand_y[43:0];
         end
     end
 
