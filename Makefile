@@ -29,6 +29,8 @@ KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 GRADE_DIR := $(FLOW_BUILD)/grade
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+VIEWS_DIR := $(FLOW_BUILD)/views
 
 # Synthesis maps against the slow corner. LIB_FILES is given on the command
 # line because the platform's config.mk assigns it unconditionally.
@@ -45,7 +47,7 @@ CHECK_ODB ?= 3_place.odb
 listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed as open in signoff/pending"; }
 BAD_CASES := tests/cases/floorplan_wrong_layer.mk tests/cases/floorplan_flipped_macro.tcl
 
-.PHONY: snapshot grade synth floorplan place groute ci-flow floorplan-check floorplan-check-bad clean-run
+.PHONY: snapshot grade synth floorplan place groute ci-flow cts route finish clock-checks floorplan-check floorplan-check-bad clean-run
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -54,11 +56,15 @@ snapshot:
 	mkdir -p $(RUN_DIR)/rtl
 	cp -p rtl/*.v $(RUN_DIR)/rtl/
 
-grade: $(GRADE_DIR)/grade.sdc
+grade: $(GRADE_DIR)/grade.sdc $(VIEWS_DIR)/$(notdir $(SRAM_LEF))
 
 $(GRADE_DIR)/grade.sdc: flow/grade/make_grade.tcl
 	tclsh flow/grade/make_grade.tcl $(GRADE_DIR) $(TECH_LEF) \
 		$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+
+# SRAM abstract with antenna gate areas on its inputs
+$(VIEWS_DIR)/$(notdir $(SRAM_LEF)): flow/venosa_nta/sram_lef.tcl $(SRAM_LEF)
+	tclsh flow/venosa_nta/sram_lef.tcl $(SRAM_LEF) $@
 
 synth: grade
 	$(ORFS) synth
@@ -82,8 +88,26 @@ ci-flow: grade
 	$(CHECK_ENV) FLOW_ODB=3_3_place_gp.odb $(OPENROAD) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log \
 		|| $(call listed_miss,floorplan-check)
 
+# Clock tree, routing, GDS and the final report
+cts: grade
+	$(ORFS) cts
+
+route: grade
+	$(ORFS) route
+
+finish: grade
+	$(ORFS) finish
+
+# Trunk layers and widths, and core clock skew at each corner, on the
+# routed database.
+clock-checks:
+	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/trunk_report.tcl 2>&1 | tee $(LOGS)/trunk_report.log
+	for corner in slow fast; do \
+		$(CHECK_ENV) SKEW_CORNER=$$corner $(OPENROAD) flow/venosa_nta/clock_skew.tcl 2>&1 | tee $(LOGS)/clock_skew_$$corner.log; \
+	done
+
 floorplan-check:
-	$(CHECK_ENV) $(OPENROAD) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+	$(CHECK_ENV) FLOW_ODB=$(CHECK_ODB) $(OPENROAD) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 
 # Each bad case must make the check fail with its own message.
 floorplan-check-bad:
@@ -109,7 +133,7 @@ clean-run:
 
 SIGNOFF_CONFIG := signoff/venosa_nta.toml
 
-.PHONY: model cases cells xcheck xcheck-bad bench mutants early ci
+.PHONY: model cases cells xcheck xcheck-bad scan-shift scan-shift-bad bench mutants early signoff ci
 
 # reference model self-checks
 model:
@@ -134,6 +158,27 @@ xcheck-bad:
 	if tests/xcheck/run.sh --no-reset; then echo "xcheck-bad: a bench without reset passed"; exit 1; fi
 	@echo "xcheck-bad: the bench without reset failed, as it must"
 
+# scan shift through every chain of a netlist, by default the routed one of RUN
+NETLIST ?= $(RESULTS)/6_final.v
+SCAN_BAD_CASES := cut swap gate
+
+scan-shift:
+	tests/scan/run.sh $(NETLIST) build/scan/shift
+
+# Each bad copy of the netlist must make the check fail with its own message.
+scan-shift-bad:
+	@for case in $(SCAN_BAD_CASES); do \
+		out=build/scan/bad_$$case; \
+		echo "scan-shift-bad: $$case"; \
+		python3 tests/scan/break_chain.py $$case $(NETLIST) $$out; \
+		if tests/scan/run.sh $$out/netlist.v $$out > $$out/check.log 2>&1; then \
+			echo "scan-shift-bad: $$case passed the check"; exit 1; \
+		fi; \
+		grep -F -f $$out/expected.txt $$out/check.log \
+			|| { echo "scan-shift-bad: $$case failed without '$$(cat $$out/expected.txt)'"; exit 1; }; \
+	done
+	@echo "scan-shift-bad: every bad copy was caught"
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -143,8 +188,24 @@ mutants:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early-$(RUN)
 
+# Sign-off: the whole flow from a clean run folder to GDS, the sign-off
+# command in both modes at every corner, then the project's own checks. Every
+# check runs even when an earlier one fails, and the target fails at the end
+# if any failed and is not listed in signoff/pending.
+signoff:
+	rm -rf $(FLOW_BUILD)/main
+	$(MAKE) finish RUN=main
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) clock-checks RUN=main || $(call listed_miss,clock-checks) || status=1; \
+	$(MAKE) scan-shift RUN=main || $(call listed_miss,scan-shift) || status=1; \
+	$(MAKE) scan-shift-bad RUN=main || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) floorplan-check RUN=main CHECK_ODB=6_final.odb || $(call listed_miss,floorplan-check) || status=1; \
+	exit $$status
+
 # the README's test command
-ci: model xcheck xcheck-bad
+ci: grade model xcheck xcheck-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 	$(MAKE) ci-flow RUN=ci CPUS=0-7
 	$(MAKE) floorplan-check-bad RUN=ci CHECK_ODB=3_3_place_gp.odb

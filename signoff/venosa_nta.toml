@@ -15,8 +15,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's abstract gives the inputs antenna gate areas (make grade).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.sram/addr0*", "*.sram/addr1*", "*.sram/wmask0*"]

@@ -1,18 +1,13 @@
 # Post clock tree hook
 
-# Give the trunk of each clock, its root net and the nets of the first
-# buffers below it, the grade's double-width rule on met3 and met4.
+# Give every trunk net the grade's double-width rule.
+source [file join [file dirname [info script]] clock_trunks.tcl]
 source [file join $::env(GRADE_DIR) clock_trunk_ndr.tcl]
-foreach clock {clk_core clk_demod hclk} {
-    set root [get_nets -of_objects [get_ports $clock]]
-    assign_ndr -ndr clock_trunk -net [get_full_name $root]
-    foreach load [get_pins -of_objects $root -filter "direction == input"] {
-        set buffer [get_cells -of_objects $load]
-        foreach output [get_pins -of_objects $buffer -filter "direction == output"] {
-            assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects $output]]
-        }
-    }
+set trunks [clock_trunk_nets [ord::get_db_block] {clk_core clk_demod hclk}]
+foreach net $trunks {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
+puts "clock: [llength $trunks] trunk nets given the double-width rule"
 
 # Read the SDC again now that the tree is built, so that the port budgets
 # count from the mean clock arrival at the registers.

@@ -8,16 +8,9 @@ export DESIGN_NAME = venosa_nta
 export DESIGN_NICKNAME = venosa_nta
 export PLATFORM = sky130hd
 
-# sources
-# RTL_DIR may name a frozen copy of rtl/ for a study run. The stand-in top is
-# used only until rtl/venosa_nta.v exists.
+# sources, or a frozen copy of rtl/ for a study run
 RTL_DIR ?= $(PROJECT_ROOT)/rtl
-ifneq ($(wildcard $(RTL_DIR)/venosa_nta.v),)
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
-else
-export VERILOG_FILES = $(PROJECT_ROOT)/build/flow/standin/venosa_nta.v \
-                       $(addprefix $(PROJECT_ROOT)/rtl/,nta_sram.v nta_clock_gate.v nta_sync.v nta_reset_sync.v)
-endif
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export FLOW_SCAN_ENABLE_FREE = 1
 
@@ -26,7 +19,8 @@ KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
 export GRADE_DIR = $(PROJECT_ROOT)/build/flow/grade
 export SRAM_LIB = $(GRADE_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
-export ADDITIONAL_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+# The abstract is a run-time copy with antenna gate areas on the inputs.
+export ADDITIONAL_LEFS = $(PROJECT_ROOT)/build/flow/views/$(SRAM_NAME).lef
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export CORNERS = slow fast
@@ -37,9 +31,13 @@ export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
 # The twiddle and phasor tables are constant and map to logic.
 export SYNTH_MEMORY_MAX_BITS = 16384
+# Area mapping with Brent-Kung adders and Booth multipliers gives the fewest
+# cells. The adders are not mapped to full-adder cells, whose ripple carry is
+# too slow for the wide accumulators.
+export SYNTH_ARGS =
+export SYNTH_OPERATIONS_ARGS = -booth
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12520
@@ -48,11 +46,10 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_wrappers.tcl
 # floorplan, all sizes in um
 export FLOORPLAN_MARGIN ?= 5
 export FLOORPLAN_STRIP ?= 90
-export FLOORPLAN_WEST_CENTRE ?= 400
-export FLOORPLAN_EAST_CENTRE ?= 420
+export FLOORPLAN_WEST_CENTRE ?= 520
+export FLOORPLAN_EAST_CENTRE ?= 540
 export FLOORPLAN_CHANNELS ?= 60 60 60 150
 export FLOORPLAN_HALO ?= 5
-export FLOORPLAN_FENCES ?= 0
 export DIE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl die)
 export CORE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl core)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/synth_area.tcl
@@ -65,11 +62,17 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 
 # placement
-export PLACE_DENSITY ?= 0.55
+# Spread the cells evenly over the logic columns. The routability and
+# timing-driven modes both diverged here with the macros' halos and channels.
+export PLACE_DENSITY ?= 0.45
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # clock tree, for later stages
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -78,3 +81,4 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

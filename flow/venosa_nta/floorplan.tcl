@@ -73,7 +73,7 @@ foreach channel {south middle_south north_middle north} {
         $blockage setSoft
     }
 }
-puts "floorplan: $placed macros placed, halo $halo um, soft blockages over 12 channel segments"
+puts "floorplan: $placed macros placed, halo $halo um, [llength [$block getBlockages]] blockages"
 
 # The stock macro step runs the macro placer after this script even when
 # every macro is fixed, and the placer then fails (MPL-0065). Replace it for
@@ -83,27 +83,3 @@ proc rtl_macro_placer {args} {
     puts "floorplan: macro placer skipped, every macro has its place"
 }
 
-# Fence each logic column's units into their column, so that only the
-# buses between units cross the macro columns. The region is inclusive:
-# repair buffers, wrapper flip-flops and glue may stand anywhere.
-if {[floorplan_setting FLOORPLAN_FENCES]} {
-    source [file join [file dirname [info script]] columns.tcl]
-    lassign [dict get $outline core] core_left core_bottom core_right core_top
-    set groups {}
-    foreach column {west_strip west_centre east_centre east_strip} {
-        lassign [dict get $outline columns $column] left right
-        set region [odb::dbRegion_create $block $column]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [to_dbu $left] [to_dbu $core_bottom] [to_dbu $right] [to_dbu $core_top]
-        dict set groups $column [odb::dbGroup_create $region $column]
-    }
-    set fenced 0
-    foreach instance [$block getInsts] {
-        set column [column_of [$instance getName]]
-        if {[dict exists $groups $column]} {
-            [dict get $groups $column] addInst $instance
-            incr fenced
-        }
-    }
-    puts "floorplan: $fenced cells fenced into four logic columns"
-}

@@ -1,4 +1,4 @@
-# Database loading for own checks
+# Database loading for the checks
 
 # Read a flow database with both timing corners and the functional SDC.
 # FLOW_RESULTS names the run's results folder.

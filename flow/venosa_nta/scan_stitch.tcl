@@ -23,6 +23,41 @@ proc centre {instance} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Remove a net that drives nothing, with the cells that drove only it, such as
+# the tie cell and port buffer that held scan_out low before stitching.
+# Otherwise a netlist written from the database drives the port twice.
+proc remove_dangling {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set drivers {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads} {
+            continue
+        }
+        foreach instance $drivers {
+            foreach iterm [$instance getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend pending [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $instance
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
 # group the scan flip-flops by clock domain
 set flops [dict create]
 foreach instance [$block getInsts] {
@@ -98,8 +133,10 @@ dict for {domain chains} $chains_of {
             }
         }
         set output [$block findBTerm "scan_out\[$chain\]"]
+        set tied [$output getNet]
         $output disconnect
         $output connect $previous
+        remove_dangling $tied
         puts [format "scan: chain %d on %-9s %5d flip-flops, from %s to %s" $chain $domain \
             [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
     }
