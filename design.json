@@ -75,7 +75,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=cases +seed=2",
       "+test=ahb +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_demod +seed=5",

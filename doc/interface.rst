@@ -264,8 +264,9 @@ OKAY. Reset values apply after ``rst_core_n``.
      - ``FORWARD_CYCLES``
      - RO
      - 0
-     - [15:0] core cycles from the last captured sample to the end of the
-       cross-spectrum pass
+     - [15:0] core cycles from the end of the capture (the cycle in which the
+       last sample is written to the FFT buffer) to the end of the
+       cross-spectrum pass, saturating at 65,535
    * - 0x02C
      - ``ENERGY``
      - RO
@@ -291,7 +292,10 @@ OKAY. Reset values apply after ``rst_core_n``.
      - ``INFO``\ *i*
      - RO
      - 0
-     - [4:0] inverse exponent :math:`e_i`, [31:16] core cycles of the arrival
+     - [4:0] inverse exponent :math:`e_i`, [31:16] core cycles of the arrival,
+       from the end of the previous pass (the cross-spectrum pass for arrival
+       0, else the previous subtract pass) to the end of this arrival's
+       subtract pass, or of its zoom for the last arrival, less one, saturating
    * - 0x1000 + 4\ *w*
      - ``REFERENCE``\ *w*
      - RW

@@ -95,6 +95,10 @@ and the sample FIFO is empty, then raises the arm request. The 31 cycles cover
 the longest round trip of an aborted request through both synchronizers, so a
 stamp word that the front end sent for the aborted capture has reached the FIFO
 before the core looks at it.
+After a core reset alone the FIFO's read pointer restarts at zero while the
+write side keeps its own, so the core side first reads up to 15 stale words.
+It discards them, as it discards every word before a first-word flag, and they
+are gone within the 31 cycles that the next arm waits.
 The front end acknowledges and waits for a sample with both ``smp_valid`` and
 ``smp_start`` high. That sample is sample 0, and the next 2,047 samples with
 ``smp_valid`` high complete the capture. ``smp_start`` is ignored during a
@@ -390,8 +394,10 @@ Cycle budgets
      - set by the sample rate
      - 2,048 samples, 26,624 cycles at 6.144 Msps
 
-``FORWARD_CYCLES`` and each arrival's ``CYCLES`` field count these intervals in
-the RTL, so the testbench measures them through the bus.
+``FORWARD_CYCLES`` and each arrival's cycle count measure these intervals as
+the register descriptions define them. An arrival's count also covers its
+threshold decision, so the testbench checks that the sum of all counts matches
+the time from the last sample to ``irq``.
 
 Units
 -----
@@ -482,7 +488,8 @@ in cycle :math:`n+1`.
      - residual cross-spectrum, word :math:`j` in macro :math:`\lfloor j/512 \rfloor`
      - port 0 only, so that only one data edge needs a channel
 
-Port 1 of the reference and residual memories is tied off. The FFT engine
+Port 1 of the reference and residual memories is disabled (``csb1`` high) and
+clocked by the core clock, so that its pins are timed like those in use. The FFT engine
 never reads and writes one address in the same cycle. Macro timing rests on
 the kit's typical view alone and is an estimate.
 
@@ -536,3 +543,102 @@ and only tightens it: cell delays 8% late for setup on top of the 5% on-chip
 variation, capture clocks 4% late for hold, a maximum transition of 0.75 ns on
 signal nets and 0.5 ns on clock nets, and clock trunks from the root to the
 last branch point on met3 and met4 at double width.
+
+Floorplan
+---------
+
+The block is built from the bottom up: three macro columns and four logic
+columns across, three macro rows and four channels up. Every size is a setting
+of the flow (``FLOORPLAN_*`` in ``flow/venosa_nta/config.mk``), and
+``flow/venosa_nta/outline.tcl`` derives the outline, the macro places and the
+pin regions from them, so the floorplan script finds every object by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Width (µm)
+     - Contents
+   * - west strip
+     - 90
+     - sample front end, first pass-through stage, west pins
+   * - west macros
+     - 683.1
+     - ``residual_mem0`` .. ``residual_mem2``
+   * - west-centre logic
+     - 520
+     - capture, zoom lanes and control, subtract, sequencer
+   * - centre macros
+     - 683.1
+     - ``ref_mem0``, ``fft_bank0``, ``fft_bank2``
+   * - east-centre logic
+     - 540
+     - FFT engine, cross-spectrum, peak search, AHB-Lite slave and registers
+   * - east macros
+     - 683.1
+     - ``ref_mem1``, ``fft_bank1``, ``fft_bank3``
+   * - east strip
+     - 90
+     - second pass-through stage, east pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel, north to south
+     - Height (µm)
+     - Nets that cross it
+   * - north
+     - 60
+     - port 0 data of the north row, bus and register nets
+   * - north-middle
+     - 100
+     - ``residual_mem1`` data, ``fft_bank0/1`` read data and address, nets
+       between the centre logic columns
+   * - middle-south
+     - 100
+     - ``residual_mem2`` data, ``fft_bank0/1`` write data, ``fft_bank2/3``
+       read data, nets between the centre logic columns
+   * - south
+     - 150
+     - the pass-through, ``fft_bank2/3`` write data, the demodulator clock
+
+With a margin of 5 µm on each side the die is 3,299.3 × 1,669.6 µm, an aspect
+ratio of 1.98. Each macro row is placed so that the macros' top edges lie
+0.8 µm above a multiple of 6.9 µm, where their top pins reach the routing grid.
+The macros are unrotated: the residual memories in orientation S (``R180``),
+so that their port 0 data faces up and their controls face the zoom lanes, the
+reference memories in FS (``MX``), and the FFT banks in N.
+
+The two centre logic columns are wider than the plan's first estimate (400 and
+380 µm). At that width the cells fill them to about 40% after scan and repair,
+and the global placer diverged at a target density of 0.5. At 520 and 540 µm
+it converges at 0.45 (runs ``r7`` and ``r8``). The north-middle and
+middle-south channels are 100 µm instead of 60 µm because 426 nets run between
+the two centre logic columns and, at 60 µm, their repeaters crowded those
+channels and the router crossed the centre macros (run ``r8``).
+
+Each macro has a 5 µm halo that is a hard placement blockage, and each channel
+segment over a macro column is a soft blockage, so that the global placer
+keeps bulk logic out and only the flip-flops beside the macro pins and
+repeaters stand there.
+
+Starting utilization is the standard-cell area at synthesis over the core area
+outside the macros and their halos, measured by ``tests/floorplan/check_floorplan.tcl``.
+With 492,328 µm² of cells it is 17.6%, against the specification's 45%. The
+macros take half of the core, and the columns and channels are sized by
+routing, not by area, so the target cannot be met by this floorplan. The
+figure is listed as open in ``signoff/pending``.
+
+The AHB-Lite pins, ``irq``, ``hclk``, ``hresetn`` and the core clock and reset
+stand on the north edge, ``pps`` over the west strip. The sample port, the
+demodulator clock and reset, and the pass-through inputs stand on the west
+edge, the pass-through outputs on the east edge level with the south channel,
+and the test and scan pins on the south edge.
+
+The power grid has met1 rails, met4 straps of 1.6 µm every 27.14 µm outside
+the macros and met5 straps of 1.6 µm every 27.2 µm over the whole core, which
+land on each macro's met4 ring. Signals route on met1 to met4. The clock tree
+is built by the flow. Every net from the clock port down to the last buffer
+that drives another tree buffer is a trunk net and gets a non-default rule of
+double width and spacing on met3 and met4, and clock nets route on met3 and
+met4 only.

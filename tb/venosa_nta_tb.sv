@@ -38,6 +38,8 @@ module venosa_nta_tb;
   localparam bit [1:0] TRANS_SEQ    = 2'b11;
 
   localparam real DRIVE_DELAY    = 1.0;
+  localparam real LATENCY_MIN_NS = 150.0;
+  localparam real LATENCY_MAX_NS = 350.0;
   localparam int  BUS_WAIT_LIMIT = 200;
   localparam int  SAMPLES        = 2048;
 
@@ -689,6 +691,8 @@ module venosa_nta_tb;
   int          stream_gap = 0;
   longint      last_sample_edge = -1;
   realtime     last_sample_time = 0;
+  longint      resets_at_last_sample = 0;
+  realtime     irq_rise_time = 0;
   bit          valid_previous = 1'b0;
 
   // The expected stamp is worked out at the edge that takes sample 0, because a PPS edge at that same edge
@@ -735,6 +739,7 @@ module venosa_nta_tb;
         case_active = 1'b0;
         last_sample_edge = demod_edges + 1;
         last_sample_time = $realtime;
+        resets_at_last_sample = core_reset_count + bus_reset_count;
       end
       stream_gap = pick_gap();
     end else if (stream_on) begin
@@ -858,6 +863,8 @@ module venosa_nta_tb;
     bit [31:0] expected;
     bit [31:0] mask;
     int       index;
+    longint   counted;
+    real      latency_ns;
     mismatches = 0;
     bus_clear();
     bus_add_read(REG_STATUS);
@@ -906,6 +913,7 @@ module venosa_nta_tb;
     end
 
     figure_arrival_cycles = 0;
+    counted = longint'(bus_rdata[4][15:0]);
     arrivals = (count_expected > 8) ? 8 : count_expected;
     for (int i = 0; i < 8; i++) begin
       for (int field = 0; field < 4; field++) begin
@@ -923,12 +931,27 @@ module venosa_nta_tb;
       if (i < arrivals) begin
         int cycles;
         cycles = int'(bus_rdata[7 + 4 * i + 3][31:16]);
+        counted += cycles;
         if (cycles > figure_arrival_cycles) figure_arrival_cycles = cycles;
         if (cycles == 0 || cycles > arrival_budget()) begin
           $display("  %s: arrival %0d took %0d cycles, limit %0d", what, i, cycles, arrival_budget());
           mismatches++;
         end
       end
+    end
+    // FORWARD_CYCLES and the arrival counts follow each other, and each arrival count leaves out the cycle in
+    // which it restarts. Together they cover the time from the last sample to irq, less the sample path into
+    // the core (about 5 clk_demod and 7 clk_core cycles) and the irq synchronizer (2 to 3 hclk cycles).
+    if (status_expected[1] && count_expected == int'(case_words[1] & 7) + 1 && irq_rise_time > last_sample_time &&
+        core_reset_count + bus_reset_count == resets_at_last_sample) begin
+      counted += arrivals;
+      latency_ns = (irq_rise_time - last_sample_time) - counted * core_period;
+      if (latency_ns < LATENCY_MIN_NS || latency_ns > LATENCY_MAX_NS) begin
+        $display("  %s: irq %0.1f ns after the last sample, %0d counted cycles leave %0.1f ns, expected %0.0f to %0.0f",
+                 what, irq_rise_time - last_sample_time, counted, latency_ns, LATENCY_MIN_NS, LATENCY_MAX_NS);
+        mismatches++;
+      end
+      $display("  %s: cycle counts agree with irq, %0.1f ns left for the sample path and irq", what, latency_ns);
     end
     if (print_figures) begin
       $display("FIGURE forward_cycles %0d", figure_forward_cycles);
@@ -962,6 +985,7 @@ module venosa_nta_tb;
       @(posedge hclk);
       if ($realtime > limit) fail($sformatf("%s: no interrupt within %0.1f us", what, timeout_ns / 1000.0));
     end
+    irq_rise_time = $realtime;
   endtask
 
   task automatic expect_irq_low(input int cycles, input string what);
@@ -1061,10 +1085,10 @@ module venosa_nta_tb;
                    what, count, figure_forward_cycles, figure_arrival_cycles));
   endtask
 
-  // A sequence that the threshold stops at the first peak gives DONE quickly and writes no arrival.
+  // A sequence that the threshold stops at the first peak gives DONE quickly and writes no arrival. The
+  // threshold stops it whatever the reference memory holds, so no reference is loaded.
   task automatic run_threshold_stop(input bit [31:0] irq_enable, input int period, input string what);
     load_case(quick_case);
-    load_reference();
     bus_clear();
     bus_add_write(REG_STATUS, STATUS_EVENTS);
     bus_add_write(REG_CONFIG, 32'h7);
@@ -1085,6 +1109,32 @@ module venosa_nta_tb;
       wait_bus_cycles(20);
       if ($realtime > limit) fail($sformatf("%s: sequence did not end", what));
     end
+  endtask
+
+  // ARM while busy is ignored. Wait until the given number of arrivals is stored, write ARM and check that
+  // neither RESULT_COUNT nor SATURATED clears. The caller then checks that no capture follows the end.
+  task automatic arm_while_busy(input int stored, input string what);
+    bit [31:0] count;
+    realtime   limit;
+    limit = $realtime + processing_ns(stored);
+    do begin
+      wait_bus_cycles(50);
+      read_register(REG_RESULT_COUNT, count);
+      if ($realtime > limit) fail($sformatf("%s: RESULT_COUNT %0d, expected %0d", what, count, stored));
+    end while (count < 32'(stored));
+    bus_clear();
+    bus_add_read(REG_STATUS);
+    bus_add_write(REG_CONTROL, CONTROL_ARM);
+    bus_add_read(REG_STATUS);
+    bus_add_read(REG_RESULT_COUNT);
+    bus_run();
+    for (int i = 0; i < 4; i++) expect_okay(i, {what, ", ARM while busy"});
+    if ((bus_rdata[0] & 32'h0F) !== STATUS_BUSY || (bus_rdata[2] & 32'h0F) !== STATUS_BUSY)
+      fail($sformatf("%s: STATUS 0x%08h before and 0x%08h after ARM while busy, expected BUSY", what, bus_rdata[0],
+                     bus_rdata[2]));
+    if (bus_rdata[0][4] && !bus_rdata[2][4]) fail($sformatf("%s: ARM while busy cleared SATURATED", what));
+    expect_value(3, 32'(stored), {what, ", ARM while busy"});
+    note($sformatf("%s: ARM with %0d arrivals stored is ignored", what, stored));
   endtask
 
   // Arm and start a capture of random samples, then wait for its stamp word. An uncertain stamp is only
@@ -1193,13 +1243,13 @@ module venosa_nta_tb;
   function automatic longint watchdog_limit(input string name);
     case (name)
       "workload":    return 8000;
-      "cases":       return 12000;
+      "cases":       return 30000;
       "ahb":         return 3000;
       "reset_core":  return 8000;
       "reset_demod": return 4000;
       "reset_bus":   return 4000;
       "reset_min":   return 4000;
-      "abort":       return 5000;
+      "abort":       return 8000;
       "pps":         return 5000;
       "passthrough": return 300;
       "irq":         return 4000;
@@ -1243,14 +1293,12 @@ module venosa_nta_tb;
     string names[$];
     int    start;
 
-    // The other cases run in the reset and PPS runs, to keep the runs short.
-    // review O3: absolute threshold (threshold_stop)
-    // review O1: clipped full-scale capture (clipped)
-    list = "threshold_stop,clipped,random_3,random_5";
+    // Every case already runs once in the other runs, so this run is for use by hand, with +cases=NAME,NAME.
+    list = "all";
     void'($value$plusargs("cases=%s", list));
     if (list == "all")
       list = {"single_fraction,threshold_stop,random_3,random_5,bfp_overflow,clipped,full_scale,random_1,",
-              "amplitude_saturation"};
+              "amplitude_saturation,zero_reference,fit_boundary,workload"};
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
@@ -1426,6 +1474,23 @@ module venosa_nta_tb;
     if (status !== STATUS_ABORTED)
       fail($sformatf("STATUS 0x%08h after ARM and ABORT while busy, expected ABORTED", status));
     write_register(REG_STATUS, STATUS_ABORTED);
+
+    // Abort an acknowledged capture and arm again at once. The new arm request then waits for the old
+    // handshake to settle, and the second ABORT must end the sequence in that wait.
+    bus_clear();
+    bus_add_write(REG_CONTROL, CONTROL_ARM);
+    bus_add_read(REG_STATUS);
+    bus_add_write(REG_CONTROL, CONTROL_ABORT);
+    bus_add_write(REG_CONTROL, CONTROL_ARM);
+    bus_add_write(REG_CONTROL, CONTROL_ABORT);
+    bus_add_read(REG_STATUS);
+    bus_add_write(REG_STATUS, STATUS_ABORTED);
+    bus_add_read(REG_STATUS);
+    bus_run();
+    for (int i = 0; i < bus_count; i++) expect_okay(i, "ABORT right after ARM");
+    expect_value(1, STATUS_BUSY, "ARM after an abort");
+    expect_value(5, STATUS_ABORTED, "ABORT right after ARM");
+    expect_value(7, 32'h0, "ABORT right after ARM");
     note("busy ERROR cases and CONTROL rules hold");
 
     // Give zero-wait OKAY to IDLE, BUSY and unselected transfers, which change nothing
@@ -1524,11 +1589,15 @@ module venosa_nta_tb;
     expect_value(1, 32'h0042_4242, "hwdata taken in the first data cycle");
     note("hready from another slave and hwdata timing hold");
 
-    // Set DONE with a sequence that the threshold stops, then test W1C
-    run_threshold_stop(32'h0, 2, "W1C");
-    wait_done("W1C", status);
-    status &= ~STATUS_SATURATED;
-    if (status !== STATUS_DONE) fail($sformatf("STATUS 0x%08h after a stopped sequence, expected DONE", status));
+    // Set DONE with a zero reference, whose energy of zero gives a zero amplitude, then test W1C
+    load_case("zero_reference");
+    load_reference();
+    configure_case(32'h0);
+    arm("zero reference");
+    drive_case(2, 2);
+    wait_done("zero reference", status);
+    check_results(done_status(), int'(case_words[5]), "zero reference");
+    note("zero reference gives a zero amplitude");
     bus_clear();
     bus_add_write(REG_STATUS, 32'h0);
     bus_add_read(REG_STATUS);
@@ -1538,10 +1607,10 @@ module venosa_nta_tb;
     bus_add_write(REG_STATUS, STATUS_DONE);
     bus_add_read(REG_STATUS);
     bus_run();
-    if ((bus_rdata[1] & ~STATUS_SATURATED) !== STATUS_DONE) fail("writing 0 to STATUS cleared DONE");
-    if ((bus_rdata[3] & ~STATUS_SATURATED) !== STATUS_DONE) fail("writing 1 to other STATUS bits cleared DONE");
-    expect_value(4, 32'h0, "stopped sequence");
-    if ((bus_rdata[6] & ~STATUS_SATURATED) !== 32'h0) fail("writing 1 to DONE did not clear it");
+    expect_value(1, STATUS_DONE, "writing 0 to STATUS");
+    expect_value(3, STATUS_DONE, "writing 1 to the other STATUS bits");
+    expect_value(4, 32'h1, "W1C");
+    expect_value(6, 32'h0, "writing 1 to DONE");
     note("W1C rules hold");
   endtask
 
@@ -1608,7 +1677,7 @@ module venosa_nta_tb;
     core_reset_then_access("processing");
     expect_irq_low(100, "after rst_core_n during processing");
     check_reset_values("after rst_core_n during processing");
-    run_case(quick_case, 2, 3);
+    run_case("random_5", 2, 6);
 
     // Reset during a waiting read, released after its ERROR
     note("rst_core_n during a waiting read");
@@ -1667,9 +1736,6 @@ module venosa_nta_tb;
     join
     if (error_time > release_time) fail("accesses during rst_core_n were not answered before its release");
     first_access_after_core_reset("waiting write");
-
-    // review O4: one full-scale arrival
-    run_case("full_scale", 2, 3);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1708,30 +1774,28 @@ module venosa_nta_tb;
     expect_value(1, 32'h0, "W1C of LOST");
     expect_irq_falls("LOST cleared");
 
-    // The reset forgot every PPS edge, so the next capture has the no-PPS stamp
-    run_case(quick_case, 2, 3);
-    if (sample0_stamp !== NO_PPS_STAMP) fail("bench error: PPS edges seen after the reset");
-
     // Reset while idle sets nothing
     pulse_demod_reset(100.0 + $urandom % 50);
     wait_bus_cycles(20);
-    expect_register(REG_STATUS, case_words[6] != 0 ? STATUS_SATURATED : 32'h0, "rst_demod_n while idle");
+    expect_register(REG_STATUS, 32'h0, "rst_demod_n while idle");
 
-    // Reset during processing leaves the results exact
+    // The first capture after LOST is exact, and a reset during its processing changes no result
     pps_enable = 1'b1;
     wait_demod_cycles(1000);
     while (pps_edges.size() < 2) @(posedge clk_demod);
     note("rst_demod_n during processing");
-    load_case(quick_case);
+    // review O1: clipped full-scale capture
+    load_case("clipped");
     configure_case(32'h1);
     arm("processing");
-    drive_case(2, 3);
+    drive_case(2, 5);
     wait_core_cycles(2000 + $urandom % 10000);
     pulse_demod_reset(100.0 + $urandom % 50);
-    wait_irq(processing_ns(1), "rst_demod_n during processing");
+    wait_irq(processing_ns((case_words[1] & 7) + 1), "rst_demod_n during processing");
     check_results(done_status(), int'(case_words[5]), "rst_demod_n during processing");
     finish_case("rst_demod_n during processing");
     if (sample0_stamp === NO_PPS_STAMP || !sample0_interval[31]) fail("bench error: no PPS edges before the capture");
+    note($sformatf("case clipped: %0d arrivals match after LOST and rst_demod_n", int'(case_words[5])));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1766,8 +1830,6 @@ module venosa_nta_tb;
 
     power_on_reset();
     read_lanes();
-    load_case(quick_case);
-    load_reference();
 
     // review L3: access in the first cycle after hresetn
     note("hresetn during a waiting write");
@@ -2043,8 +2105,9 @@ module venosa_nta_tb;
     note("resets from random states");
 
     // The whole sequence still gives exact results
+    // review O4: one full-scale arrival
     pps_enable = 1'b0;
-    run_case(quick_case, 2, 3);
+    run_case("full_scale", 2, 3);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2060,6 +2123,7 @@ module venosa_nta_tb;
     read_lanes();
     load_case(quick_case);
     load_reference();
+    stream_noise = 1'b1;
     pps_enable = 1'b1;
     pps_low_us = 1.5;
     pps_jitter_us = 1.0;
@@ -2089,15 +2153,19 @@ module venosa_nta_tb;
       old_stamp = bus_rdata[1];
 
       // Samples keep arriving while the capture is armed again
+      // review O3: absolute threshold (threshold_stop)
       if (offset == 4 || offset == 9) begin
+        load_case(offset == 4 ? "threshold_stop" : "random_3");
+        configure_case(32'h1);
         arm({what, ", re-arm"});
-        start_case(2, 3);
+        start_case(2, offset == 4 ? 2 : 3);
         stream_on = 1'b0;
         wait_case_sent();
+        if (offset == 4) arm_while_busy(int'(case_words[5]), what);
         wait_irq(processing_ns((case_words[1] & 7) + 1), what);
         check_results(done_status(), int'(case_words[5]), what);
         finish_case(what);
-        note($sformatf("%s: next capture exact", what));
+        note($sformatf("%s: next capture exact, %0d arrivals", what, int'(case_words[5])));
         if (offset < 9) begin
           read_register(REG_STAMP, old_stamp);
           capture_stamp({what, ", new capture"}, old_stamp, 10, 10);
@@ -2109,9 +2177,10 @@ module venosa_nta_tb;
     end
     stream_on = 1'b0;
 
-    // An abort during processing keeps the arrivals already stored
+    // An abort during processing keeps the arrivals already stored. The first arrival of this case has its
+    // fit on a rounding boundary, so its lag needs every zoom magnitude exact to the last bit.
     what = "abort during processing";
-    load_case("random_3");
+    load_case("fit_boundary");
     load_reference();
     configure_case(32'h2);
     arm(what);
@@ -2154,26 +2223,33 @@ module venosa_nta_tb;
     settle("no PPS yet");
 
     // One edge gives a stamp and no interval
-    #(20000.0);
+    #(5000.0);
     raise_pps(1'b1);
     first_time = pps_rise_time;
-    #(30000.0);
+    #(10000.0);
     read_register(REG_STAMP, value);
     capture_stamp("one PPS edge", value);
     if (sample0_interval[31]) fail("bench error: interval valid after one edge");
     settle("one PPS edge");
     note($sformatf("stamp %0d cycles after one PPS edge", sample0_stamp));
 
-    // Run a case while the PPS interval goes on, with the stamp of the first edge
+    // Run two cases while the PPS interval goes on. The second edge, 2 ms after the first, may come during
+    // either of them.
     // review O2: fitted subtraction
-    run_case("single_fraction", 2, 3);
+    fork
+      begin
+        #(first_time + 2.0e6 - $realtime);
+        raise_pps(1'b1);
+      end
+      begin
+        run_case("single_fraction", 2, 3);
+        run_case(quick_case, 2, 3);
+      end
+    join
+    span = pps_rise_time - first_time;
 
     // Two edges 2 ms apart give the interval at the demodulator's own rate
-    if ($realtime > first_time + 1.98e6) fail("bench error: the case outlasted the PPS interval");
-    #(first_time + 2.0e6 - $realtime);
-    raise_pps(1'b1);
-    span = pps_rise_time - first_time;
-    #(40000.0);
+    #(10000.0);
     read_register(REG_STAMP, value);
     capture_stamp("two PPS edges", value);
     settle("two PPS edges");
@@ -2184,9 +2260,9 @@ module venosa_nta_tb;
       fail($sformatf("bench error: %0.1f ns at +20 ppm gave %0d cycles", span, interval));
 
     // A shorter interval replaces it
-    #(60000.0);
+    #(20000.0);
     raise_pps(1'b1);
-    #(25000.0);
+    #(10000.0);
     read_register(REG_STAMP, value);
     capture_stamp("three PPS edges", value);
     settle("three PPS edges");
@@ -2232,6 +2308,23 @@ module venosa_nta_tb;
     pulse_bus_reset(3);
     wait_demod_cycles(500);
     if (pt_checked - checked < 500) fail("pass-through stopped during rst_core_n or hresetn");
+    read_lanes();
+
+    // In test mode the resets bypass their synchronizers, and the stages still clear and restart
+    @(posedge clk_demod);
+    #(DRIVE_DELAY);
+    test_mode = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      wait_demod_cycles(20 + $urandom % 40);
+      #(3.0 + $urandom % 10);
+      pulse_demod_reset(100.0 + $urandom % 60);
+    end
+    pulse_core_reset(100.0);
+    wait_demod_cycles(20);
+    @(posedge clk_demod);
+    #(DRIVE_DELAY);
+    test_mode = 1'b0;
+    wait_demod_cycles(30);
     read_lanes();
     note($sformatf("pass-through checked in %0d cycles", pt_checked));
   endtask

@@ -44,11 +44,13 @@ class Case:
 # Synthetic symbol
 
 def synthetic(name, purpose, seed, level_dbfs, noise_db, paths, count, threshold_db=None,
-              preroll=0, reference_scale=REFERENCE_SCALE, allow_clipping=False, values=None):
+              preroll=0, reference_scale=REFERENCE_SCALE, allow_clipping=False, values=None, corner_index=None):
     # Levels are powers relative to the first path, and the noise is white over all 2,048 bins.
     generator = np.random.default_rng(seed)
     values = model.zadoff_chu() if values is None else values
     reference_real, reference_imaginary = model.quantize_reference(values, reference_scale)
+    if corner_index is not None:
+        reference_real[corner_index], reference_imaginary[corner_index] = -128, -128
     reference = reference_real + 1j * reference_imaginary
     base_gain = model.gain_for_level(level_dbfs)
 
@@ -213,11 +215,12 @@ def full_scale():
 
 
 def workload():
-    # Eight transmitters of one network, the last one a pre-echo ahead of the first.
+    # Eight transmitters of one network, the last one a pre-echo ahead of the first. One reference bin
+    # holds (-128, -128), whose |R|^2 of 2^15 is the largest that a subtract pass weights by.
     paths = [(0, 37.4, 0.1), (-1.5, 52.9, 1.9), (-3, 88.3, -2.6), (-4.5, 141.6, 0.8),
              (-6.5, 230.05, -1.1), (-9, 310.8, 2.9), (-12, 497.7, -0.5), (-15, 2048 - 59.8, 1.4)]
     case = synthetic("workload", "eight transmitters at spread lags and powers, every one found",
-                     seed=505, level_dbfs=-20, noise_db=-35, paths=paths, count=8, preroll=32)
+                     seed=505, level_dbfs=-20, noise_db=-35, paths=paths, count=8, preroll=32, corner_index=1000)
     report(case)
     require(len(case.sequence.results) == 8, "workload must find eight arrivals")
     require(matched(case, limit=2), "workload lags")
@@ -247,12 +250,58 @@ def random_case(name, seed, paths_count, count, threshold_db=None):
 
 
 def amplitude_saturation():
-    # Scale the reference down to magnitude 2 so that a strong path overflows the amplitude.
+    # Scale the reference down to magnitude 2 so that a strong path overflows the amplitude. The path's
+    # phase of -0.8 rad drives the real part to the positive bound and the imaginary part to the negative one.
     case = synthetic("amplitude_saturation", "reference at magnitude 2, amplitude saturates and sets SATURATED",
-                     seed=606, level_dbfs=-9, noise_db=-40, paths=[(0, 1500.55, 0.9)],
+                     seed=606, level_dbfs=-9, noise_db=-40, paths=[(0, 1500.55, -0.8)],
                      count=2, preroll=3, reference_scale=2)
     report(case)
     require(case.sequence.saturated, "amplitude_saturation must saturate")
+    require(case.sequence.results[0].amplitude == (32767, -32768), "amplitude_saturation must reach both bounds")
+    return case
+
+
+def rounding_margin(arrival):
+    # Return how far the fit's rounding is from its nearest boundary, as a fraction of one 1/64 step.
+    y, best = arrival.magnitudes, arrival.best
+    if best in (0, len(y) - 1):
+        return 0.5
+    denominator = 2 * y[best] - y[best - 1] - y[best + 1]
+    numerator = 4 * (y[best + 1] - y[best - 1])
+    fraction = (2 * abs(numerator) + denominator) / (2 * denominator)
+    return min(fraction % 1, 1 - fraction % 1)
+
+
+def fit_boundary():
+    # Put the first path where the parabola's vertex falls within 1e-4 of a 1/64 step of a rounding
+    # boundary of the offset, so that its lag depends on the last bit of every zoom magnitude. The lag
+    # was found by bisection on the rounded offset.
+    case = synthetic("fit_boundary", "first path with its fitted vertex on a rounding boundary of the offset",
+                     seed=909, level_dbfs=-18, noise_db=-45, paths=[(0, 700.4764932866435, 0.4), (-6, 1200.3, 2.0)],
+                     count=2)
+    margin = rounding_margin(case.sequence.results[0])
+    case.notes.append(f"first fit {margin:.2e} of a step from its rounding boundary")
+    report(case)
+    require(margin < 1e-4, "fit_boundary must lie on a rounding boundary")
+    require(matched(case), "fit_boundary lags")
+    return case
+
+
+def zero_reference():
+    # With every reference bin zero, E_R is zero and the amplitude is zero by definition. The zoom sums
+    # are zero too, so the lag is the first zoom point of lag 0.
+    case = Case("zero_reference", "reference all zero, so E_R = 0 and the amplitude is zero")
+    generator = np.random.default_rng(808)
+    gain = model.gain_for_level(-20) * np.exp(0.3j)
+    real, imaginary, _, _, _ = model.received_symbol(model.zadoff_chu(), [(gain, 300.3)],
+                                                     32768 * 10 ** (-55 / 20), generator)
+    case.reference_words = [0] * model.REFERENCE_WORDS
+    case.words, case.sequence = model.build_case(real, imaginary, case.reference_words, 0, 0)
+    case.threshold_db = None
+    report(case)
+    found = case.sequence.results
+    require(case.sequence.cross.energy == 0 and len(found) == 1, "zero_reference must find one arrival")
+    require(found[0].amplitude == (0, 0) and found[0].lag == model.LAG_MODULUS - 64, "zero_reference result")
     return case
 
 
@@ -271,6 +320,8 @@ def main():
         lambda: random_case("random_3", 703, 3, 3),
         lambda: random_case("random_5", 705, 5, 8, threshold_db=-25),
         amplitude_saturation,
+        zero_reference,
+        fit_boundary,
     ]
     cases = []
     for build in builders:
