@@ -178,15 +178,26 @@ module nta_phasor (
     end
 
     // stage 3: final add, drop 15 fraction bits
-    wire [30:0] cosine_total;
-    wire [30:0] sine_total;
+    // Add the integer half with and without a carry in, beside the fraction
+    // half, and select by the fraction half's carry out. The carry chain is
+    // then half as long as a 31-bit add.
+    wire [15:0] cosine_fraction;
+    wire [15:0] sine_fraction;
+    wire [15:0] cosine_high;
+    wire [15:0] cosine_high_carried;
+    wire [15:0] sine_high;
+    wire [15:0] sine_high_carried;
 
-    assign cosine_total = cosine_sum + cosine_carry;
-    assign sine_total = sine_sum + sine_carry;
+    assign cosine_fraction = {1'b0, cosine_sum[14:0]} + {1'b0, cosine_carry[14:0]};
+    assign sine_fraction = {1'b0, sine_sum[14:0]} + {1'b0, sine_carry[14:0]};
+    assign cosine_high = cosine_sum[30:15] + cosine_carry[30:15];
+    assign cosine_high_carried = cosine_sum[30:15] + cosine_carry[30:15] + 16'd1;
+    assign sine_high = sine_sum[30:15] + sine_carry[30:15];
+    assign sine_high_carried = sine_sum[30:15] + sine_carry[30:15] + 16'd1;
 
     always @(posedge clk) begin
-        cosine <= cosine_total[30:15];
-        sine <= sine_total[30:15];
+        cosine <= cosine_fraction[15] ? cosine_high_carried : cosine_high;
+        sine <= sine_fraction[15] ? sine_high_carried : sine_high;
     end
 
 endmodule
