@@ -206,7 +206,7 @@ signoff:
 
 # the README's test command
 ci: grade model xcheck xcheck-bad
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) ci-flow RUN=ci CPUS=0-7
 	$(MAKE) floorplan-check-bad RUN=ci CHECK_ODB=3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/results/sky130hd/venosa_nta/base/3_3_place_gp.odb --out build/signoff/early

@@ -5,3 +5,10 @@ r3,2026-12-23,d28f845+,global route,-1.808,-2.678,0.144,128350,,691519,r1 with r
 r4,2026-12-23,d28f845+,global route,-7.588,-1468.165,0.137,28022,,557375,stock synthesis mapping (ABC speed; adder map); ripple-carry accumulators
 r5,2026-12-23,d28f845+,global place,,,,,,557375,column fences; placer diverged (GPL-0304); no figures
 r6,2026-12-23,d28f845+,global place,,,,,,691519,r3 with column fences; stopped like r5 (GPL-0304)
+r7-sA,2026-12-23,6679a5e,global route,-1.734,-275.341,0.139,12717,,548731,speed mapping with Brent-Kung adders and Booth multipliers; 400/420 um columns; placer diverged
+r7-sB,2026-12-23,6679a5e,global route,-4.720,-946.229,0.135,22177,,484478,area mapping with Brent-Kung adders and Booth multipliers; zoom unit not split; placer diverged
+r8-wA,2026-12-24,6679a5e,global route,,,,7835,,548731,sA netlist; 520/540 um columns; density 0.45 without timing-driven mode; overflow over the centre macros
+r8-wB,2026-12-24,6679a5e,global route,,,,7753,,548731,as wA with 600/620 um columns
+r8,2026-12-24,382fc09,placement,-1.458,-2.548,0.135,,,492328,area mapping with the zoom unit split; 520/540 um columns; worst path the phasor's final add
+r9-p1,2026-12-24,382fc09,global place,,,,,,492328,100 um middle channels; density 0.40 converged; scan shift passes on its netlist
+r10,2026-12-24,382fc09,clock tree,-2.063,-23.353,0.137,,,,speed mapping with timing-driven placement; zoom adders miss; skew 3.388 ns after the tree (estimate)

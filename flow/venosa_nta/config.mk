@@ -48,7 +48,7 @@ export FLOORPLAN_MARGIN ?= 5
 export FLOORPLAN_STRIP ?= 90
 export FLOORPLAN_WEST_CENTRE ?= 520
 export FLOORPLAN_EAST_CENTRE ?= 540
-export FLOORPLAN_CHANNELS ?= 60 60 60 150
+export FLOORPLAN_CHANNELS ?= 60 100 100 150
 export FLOORPLAN_HALO ?= 5
 export DIE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl die)
 export CORE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl core)
@@ -62,9 +62,10 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 
 # placement
-# Spread the cells evenly over the logic columns. The routability and
-# timing-driven modes both diverged here with the macros' halos and channels.
-export PLACE_DENSITY ?= 0.45
+# Spread the cells evenly over the logic columns. The placer diverged at 0.45
+# with the 100 um channels and at 0.5 with any, the routability mode packs the
+# columns, and the timing-driven mode diverged with this netlist.
+export PLACE_DENSITY ?= 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
@@ -73,6 +74,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # clock tree, for later stages
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+# Balance the levels below the clock gates against the ungated branches,
+# which the default tree leaves about 2 ns apart.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
