@@ -10,6 +10,7 @@ export PDK_ROOT
 # One folder per run under build/flow; RUN names it.
 RUN ?= main
 CPUS ?= 0-7
+CI_CPUS ?= 0-7
 # A study run can freeze the RTL with 'make snapshot' and RTL=$(RUN_DIR)/rtl.
 RTL ?= rtl
 NUM_CORES ?= 8
@@ -207,6 +208,6 @@ signoff:
 # the README's test command
 ci: grade model xcheck xcheck-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
-	$(MAKE) ci-flow RUN=ci CPUS=0-7
+	$(MAKE) ci-flow RUN=ci CPUS=$(CI_CPUS)
 	$(MAKE) floorplan-check-bad RUN=ci CHECK_ODB=3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/results/sky130hd/venosa_nta/base/3_3_place_gp.odb --out build/signoff/early
