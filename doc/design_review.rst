@@ -108,20 +108,20 @@ or run that covers it.
        holds no logic.
      - high
      - Each logic column is sized from its own units at no more than 55% at
-       synthesis (about 400 and 380 µm), and ``ZOOM_LANES`` is set before the
-       floorplan script is fixed.
-     - Floorplan study in ``runs/``: utilization of each column at the first
-       placement.
+       synthesis, and ``ZOOM_LANES`` is set before the floorplan script is
+       fixed. The placer needs more room than that rule gives: the centre
+       columns are 520 and 540 µm, at 19.4% and 31.6% of their own units.
+     - Runs r1 and r8 (column utilization at placement, the placer's
+       convergence); the floorplan check in CI reports each column.
    * - B2
      - A 35 µm channel has 51 met3 tracks against 68 or more macro pins, the
        pass-through channel 117 against 176, and 200 to 280 nets between the
        centre logic columns must also cross the centre macro column.
      - high
-     - Channels are sized from their nets (about 60 µm between macro rows and
-       150 µm for the pass-through channel), and units are placed so that few
-       buses cross the centre macro column.
-     - Floorplan study: global route without overflow and a net count for each
-       channel.
+     - Channels are sized from their nets: 60 µm north, 100 µm between the
+       macro rows, where 426 nets cross between the centre logic columns, and
+       150 µm for the pass-through channel.
+     - Runs r7 to r9 and r14 (global route and a net count for each channel).
    * - B3
      - A 2:1 outline at exactly 45% of 0.43 to 0.50 mm² of cells leaves 76 to
        105 µm for all channels together, and the sign-off utilization figure,
@@ -131,8 +131,8 @@ or run that covers it.
        their halos, measured by the project's own script. The outline is built
        bottom up and shrunk toward 45% as far as global routing allows, and a
        trial at the 45% outline shows where the limit lies.
-     - Floorplan study at placement and global route; the floorplan check in
-       CI.
+     - Runs r1 to r9; the floorplan check in CI gives 17.6% at the chosen
+       outline, listed as open.
    * - B4
      - FS leaves the residual memories' port 0 controls on the west edge, in
        the demodulator strip, and every FFT bank has one port's controls on the

@@ -70,6 +70,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_hold.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_release.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # clock tree, for later stages
