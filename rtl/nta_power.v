@@ -108,7 +108,18 @@ module nta_power (
         carry <= stage[LEVELS].rows[WIDTH +: WIDTH];
     end
 
+    // Add the upper half with and without a carry in, beside the lower half,
+    // and select by the lower half's carry out, so the carry chain is half
+    // as long.
+    wire [16:0] low_total;
+    wire [15:0] high_total;
+    wire [15:0] high_carried;
+
+    assign low_total = {1'b0, sum[15:0]} + {1'b0, carry[15:0]};
+    assign high_total = sum[31:16] + carry[31:16];
+    assign high_carried = sum[31:16] + carry[31:16] + 16'd1;
+
     always @(posedge clk)
-        power <= sum + carry;
+        power <= {low_total[16] ? high_carried : high_total, low_total[15:0]};
 
 endmodule
