@@ -615,7 +615,10 @@ and the global placer diverged at a target density of 0.5. At 520 and 540 µm
 it converges at 0.45 (runs ``r7`` and ``r8``). The north-middle and
 middle-south channels are 100 µm instead of 60 µm because 426 nets run between
 the two centre logic columns and, at 60 µm, their repeaters crowded those
-channels and the router crossed the centre macros (run ``r8``).
+channels and the router crossed the centre macros (run ``r8``). With these
+channels the placer converges at a density of 0.40 (run ``r9``). Global
+routing still overflows over the centre macros (9,442 in run ``r16``), so
+this floorplan is not final.
 
 Each macro has a 5 µm halo that is a hard placement blockage, and each channel
 segment over a macro column is a soft blockage, so that the global placer
@@ -624,7 +627,7 @@ repeaters stand there.
 
 Starting utilization is the standard-cell area at synthesis over the core area
 outside the macros and their halos, measured by ``tests/floorplan/check_floorplan.tcl``.
-With 492,328 µm² of cells it is 17.6%, against the specification's 45%. The
+With 496,444 µm² of cells it is 17.7%, against the specification's 45%. The
 macros take half of the core, and the columns and channels are sized by
 routing, not by area, so the target cannot be met by this floorplan. The
 figure is listed as open in ``signoff/pending``.

@@ -54,3 +54,17 @@ Not checked
 Timing rests on the SRAM's typical view and ideal clocks and is an estimate.
 r16 went on through the clock tree into global routing with repair; no
 detailed routing finished in this study.
+
+Run r18
+-------
+
+r18 places commit 5d88df9, with the power units' carry select, at the
+committed settings (``make place RUN=r18``)::
+
+    clk_core  setup slow worst   -0.711 ns  total     -9.350 ns  failing     28
+    clk_demod setup slow worst    0.885 ns  total      0.000 ns  failing      0
+    hclk      setup slow worst    6.597 ns  total      0.000 ns  failing      0
+
+The worst paths now end in the first carry-save stage of one power unit
+(``engine/peak_search/unit0/sum``, -0.711 ns). The core clock misses the
+placement goal of -0.63 ns by 0.08 ns.

@@ -13,3 +13,4 @@ r8,2026-12-24,382fc09,placement,-1.458,-2.548,0.135,,,492328,area mapping with t
 r9-p1,2026-12-24,382fc09,global place,,,,,,492328,100 um middle channels; density 0.40 converged; scan shift passes on its netlist
 r10,2026-12-24,382fc09,clock tree,-2.063,-23.353,0.137,,,,speed mapping with timing-driven placement; zoom adders miss; skew 3.388 ns after the tree (estimate)
 r16,2026-12-24,4fa5b70,global route,-1.733,-10.335,0.151,9442,,496187,100 um middle channels at density 0.40; repair with register sizes held (57 s); worst path the peak power add
+r18,2026-12-24,5d88df9,placement,-0.711,-9.350,0.152,,,496444,committed settings with the power add split; worst path the peak search's first carry-save stage
