@@ -1,6 +1,6 @@
 include = "signoff/venosa_nta.limits.toml"
 design = "design.json"
-patience = 4
+patience = 12
 
 [files]
 synth = "build/flow/main/results/sky130hd/venosa_nta/base/1_2_yosys.v"
