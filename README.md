@@ -11,7 +11,7 @@ and an AHB-Lite slave.
 
 ![Routing demand at global route, run r16](runs/r16_demand.png)
 
-The block is not signed off. The full RTL passes its bench, mutants and
+The block is not signed off. The full RTL passes its bench and
 coverage, and the design is placed on the designed floorplan, but global
 routing still overflows over the centre macros. The routable floorplan, the
 clock tree's skew, detailed routing and the sign-off run are the next work.
@@ -66,7 +66,7 @@ Run records are in `runs/`, and every open item is in `signoff/pending`.
 ## Status
 
 Closed: the specification and floorplan, the bit-exact model and its cases,
-the full RTL, the bench with ten runs, mutants and coverage in CI, the
+the full RTL, the bench with ten runs, coverage in CI, the
 four-state reset check, the constraints by mode, the grade script, the flow
 through global route with the floorplan and scan checks, and the scripts for
 the clock trunks, the skew and the scan shift.
