@@ -44,11 +44,12 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -threads $(NUM_CORES) -exit
 CHECK_ENV := PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(CURDIR)/$(RESULTS) \
 	FLOW_REPORTS=$(CURDIR)/$(REPORTS) FLOW_SETTINGS=flow/venosa_nta/config.mk
 CHECK_ODB ?= 3_place.odb
+GROUTE_ODB ?= 3_place.odb
 # A failing own check passes on only while signoff/pending lists it by name.
 listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed as open in signoff/pending"; }
 BAD_CASES := tests/cases/floorplan_wrong_layer.mk tests/cases/floorplan_flipped_macro.tcl
 
-.PHONY: snapshot grade synth floorplan place groute ci-flow cts route finish clock-checks floorplan-check floorplan-check-bad clean-run
+.PHONY: snapshot grade synth floorplan place groute ci-flow cts route finish clock-checks views floorplan-check floorplan-check-bad clean-run
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -77,9 +78,10 @@ place: grade
 	$(ORFS) place
 	$(CHECK_ENV) FLOW_ODB=3_place.odb $(OPENROAD) flow/venosa_nta/report_timing.tcl 2>&1 | tee $(LOGS)/place_timing.log
 
+# GROUTE_ODB=4_cts.odb judges a run after its clock tree.
 groute: grade
 	$(ORFS) place
-	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+	$(CHECK_ENV) GROUTE_ODB=$(GROUTE_ODB) $(OPENROAD) flow/venosa_nta/groute.tcl 2>&1 | tee $(LOGS)/groute.log
 	python3 flow/venosa_nta/picture.py $(REPORTS)/groute_map.txt $(REPORTS)/placement.png $(REPORTS)/demand.png
 
 # CI stops at global placement, with the chains stitched.
@@ -105,6 +107,14 @@ clock-checks:
 	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/trunk_report.tcl 2>&1 | tee $(LOGS)/trunk_report.log
 	for corner in slow fast; do \
 		$(CHECK_ENV) SKEW_CORNER=$$corner $(OPENROAD) flow/venosa_nta/clock_skew.tcl 2>&1 | tee $(LOGS)/clock_skew_$$corner.log; \
+	done
+
+# hand-off views of the routed block, one corner per session
+VIEW_DIR := build/views
+views:
+	for corner in slow fast; do \
+		$(CHECK_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEW_DIR) $(OPENROAD) flow/venosa_nta/views.tcl \
+			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
 
 floorplan-check:
@@ -196,6 +206,7 @@ early: ci-flow
 signoff:
 	rm -rf $(FLOW_BUILD)/main
 	$(MAKE) finish RUN=main
+	$(MAKE) views RUN=main
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) clock-checks RUN=main || $(call listed_miss,clock-checks) || status=1; \

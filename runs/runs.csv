@@ -14,3 +14,5 @@ r9-p1,2026-12-24,382fc09,global place,,,,,,492328,100 um middle channels; densit
 r10,2026-12-24,382fc09,clock tree,-2.063,-23.353,0.137,,,,speed mapping with timing-driven placement; zoom adders miss; skew 3.388 ns after the tree (estimate)
 r16,2026-12-24,4fa5b70,global route,-1.733,-10.335,0.151,9442,,496187,100 um middle channels at density 0.40; repair with register sizes held (57 s); worst path the peak power add
 r18,2026-12-24,5d88df9,placement,-0.711,-9.350,0.152,,,496444,committed settings with the power add split; worst path the peak search's first carry-save stage
+r19,2026-12-24,5d88df9+,clock tree,0.001,0.000,-0.387,20158,,496444,units seeded into their columns (620/440 um); 264 nets across the centre macros; skew balanced by script 0.921 ns (est.); overflow after 3 router iterations
+r20,2026-12-24,5d88df9+,clock tree,0.000,0.000,,,,496444,r19 with the synthesis buffers removed; placed -6.133 ns before repair; global route stopped unfinished

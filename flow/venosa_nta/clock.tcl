@@ -1,5 +1,9 @@
 # Post clock tree hook
 
+# Balance the core clock's branches.
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Give every trunk net the grade's double-width rule.
 source [file join [file dirname [info script]] clock_trunks.tcl]
 source [file join $::env(GRADE_DIR) clock_trunk_ndr.tcl]
@@ -17,4 +21,8 @@ read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 # repair timing against the re-read constraints
 estimate_parasitics -placement
 repair_timing_helper
+detailed_placement
+
+# Balance again from the legal places of the tree cells.
+balance_tree 0.1 1 {*}$::balance_cells
 detailed_placement

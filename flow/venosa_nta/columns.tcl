@@ -6,8 +6,8 @@
 # stage after the port it drives (data_out).
 set ::column_units {
     west_strip   {frontend/* fifo/* passthrough/west_stage* demod_reset_sync/*}
-    west_centre  {capture/* zoom/* sequencer/* core_reset_sync/*}
-    east_centre  {engine/* xspec/* ahb_slave/* core_ready_sync/*}
+    west_centre  {capture/* zoom/* xspec/* sequencer/* ahb_slave/* core_reset_sync/* core_ready_sync/* core_ready_stages/*}
+    east_centre  {engine/*}
     east_strip   {passthrough/data_out*}
     macro_pins   {fft_bank* ref_mem* residual_mem*}
 }

@@ -46,12 +46,16 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_wrappers.tcl
 # floorplan, all sizes in um
 export FLOORPLAN_MARGIN ?= 5
 export FLOORPLAN_STRIP ?= 90
-export FLOORPLAN_WEST_CENTRE ?= 520
-export FLOORPLAN_EAST_CENTRE ?= 540
+export FLOORPLAN_WEST_CENTRE ?= 660
+export FLOORPLAN_EAST_CENTRE ?= 520
 export FLOORPLAN_CHANNELS ?= 60 100 100 150
 export FLOORPLAN_HALO ?= 5
 export DIE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl die)
 export CORE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl core)
+# Synthesis buffers its high-fanout nets with chains of ten-load buffers, up
+# to ten deep (the butterflies' mode select). Remove them, so that placement
+# repair buffers those nets as trees from the placed loads.
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/synth_area.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -69,16 +73,18 @@ export PLACE_DENSITY ?= 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/seed_columns.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_hold.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_release.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
-# clock tree, for later stages
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
-# Balance the levels below the clock gates against the ungated branches,
-# which the default tree leaves about 2 ns apart.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# clock tree
+# The builder's own latency balancing between the clock gates' branches
+# overshot by up to 3 ns, through chains of delay buffers. It is turned off,
+# and the branches are balanced after the tree by clock_balance.tcl.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_roots.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -88,3 +94,8 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The first full pass routes with whatever global-route overflow is left, so
+# that detailed routing and sign-off measure it, and bounds the detailed
+# router's repair iterations to keep the run within a working day.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION ?= 20

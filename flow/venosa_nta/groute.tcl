@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] outline.tcl]
 
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
-load_flow_database 3_place.odb
+set odb [expr {[info exists ::env(GROUTE_ODB)] ? $::env(GROUTE_ODB) : "3_place.odb"}]
+load_flow_database $odb
 source [file join [file dirname [info script]] route_layers.tcl]
 
 # route, keeping the router's own table for the record

@@ -25,9 +25,9 @@ proc span {range} {
     return [format "%.0f-%.0f" $low $high]
 }
 
-# north: AHB-Lite and interrupt over the east-centre column, where the slave stands
+# north: AHB-Lite and interrupt over the west-centre column, where the slave stands
 set bus_ports [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout hresp irq}]
-set_io_pin_constraint -pin_names $bus_ports -region top:[span [dict get $columns east_centre]]
+set_io_pin_constraint -pin_names $bus_ports -region top:[span [dict get $columns west_centre]]
 
 # north: core clock and reset over the centre macro column, between the two core columns
 set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] -region top:[span [dict get $columns centre_macros]]

@@ -25,10 +25,10 @@ set macro_targets {
     ref_mem0 centre_macros north_row MX
     ref_mem1 east_macros north_row MX
     residual_mem1 west_macros middle_row R180
-    fft_bank0 centre_macros middle_row R0
+    fft_bank0 centre_macros middle_row MY
     fft_bank1 east_macros middle_row R0
     residual_mem2 west_macros south_row R180
-    fft_bank2 centre_macros south_row R0
+    fft_bank2 centre_macros south_row MY
     fft_bank3 east_macros south_row R0
 }
 set pin_sides {
