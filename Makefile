@@ -144,7 +144,7 @@ clean-run:
 
 SIGNOFF_CONFIG := signoff/venosa_nta.toml
 
-.PHONY: model cases cells xcheck xcheck-bad scan-shift scan-shift-bad bench mutants early signoff ci
+.PHONY: model cases cells xcheck xcheck-bad reset-crossing reset-crossing-bad zoom-lane zoom-lane-bad scan-shift scan-shift-bad bench mutants early signoff ci
 
 # reference model self-checks
 model:
@@ -168,6 +168,23 @@ xcheck:
 xcheck-bad:
 	if tests/xcheck/run.sh --no-reset; then echo "xcheck-bad: a bench without reset passed"; exit 1; fi
 	@echo "xcheck-bad: the bench without reset failed, as it must"
+
+# the core-in-reset status into hclk, and the same check on a top that
+# bypasses its two stages, which must fail
+reset-crossing:
+	python3 tests/cdc/reset_crossing.py --out build/checks/reset_crossing
+
+reset-crossing-bad:
+	status=0; python3 tests/cdc/reset_crossing.py --bad --out build/checks/reset_crossing_bad || status=$$?; test $$status -eq 1
+	@echo "reset-crossing-bad: the bypassed top failed, as it must"
+
+# the zoom lane's 44-bit sums above 2^39, and a 40-bit copy, which must fail
+zoom-lane:
+	BUILD_DIR=$(CURDIR)/build/checks/zoom_lane tests/zoom_lane/run.sh
+
+zoom-lane-bad:
+	status=0; BUILD_DIR=$(CURDIR)/build/checks/zoom_lane_bad tests/zoom_lane/run.sh --bad || status=$$?; test $$status -eq 1
+	@echo "zoom-lane-bad: the 40-bit copy failed, as it must"
 
 # scan shift through every chain of a netlist, by default the routed one of RUN
 NETLIST ?= $(RESULTS)/6_final.v
@@ -217,7 +234,7 @@ signoff:
 	exit $$status
 
 # the README's test command
-ci: grade model xcheck xcheck-bad
+ci: grade model xcheck xcheck-bad reset-crossing reset-crossing-bad zoom-lane zoom-lane-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) ci-flow RUN=ci CPUS=$(CI_CPUS)
 	$(MAKE) floorplan-check-bad RUN=ci CHECK_ODB=3_3_place_gp.odb

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and who were given only the requirements and the plan. They worked concrete
-cases through it and reported the faults that they could show. Each row gives
+cases through it and reported the faults that they could show. Rows S1 to S3
+come from a second reading of the plan against the requirements. Each row gives
 the failing case, its severity, the fix now in the specification, and the test
 or run that covers it.
 
@@ -131,17 +132,20 @@ or run that covers it.
        their halos, measured by the project's own script. The outline is built
        bottom up and shrunk toward 45% as far as global routing allows, and a
        trial at the 45% outline shows where the limit lies.
-     - Runs r1 to r9; the floorplan check in CI gives 17.7% at the chosen
-       outline, listed as open.
+     - Runs r1 to r9 and r19 to r22; the floorplan check in CI gives 16.6%
+       at the chosen outline, listed as open.
    * - B4
      - FS leaves the residual memories' port 0 controls on the west edge, in
        the demodulator strip, and every FFT bank has one port's controls on the
        side away from the engine.
      - medium
      - The residual memories stand in S, so their controls face the zoom
-       lanes. Each FFT bank's far-side address flip-flops stand at its far
-       edge, fed by a registered address bus.
-     - Floorplan check of orientations; placed timing of those address paths.
+       lanes. The centre FFT banks stand in FN, so that every bank's port 0
+       controls face the engine and only port 1's read address runs to the
+       far edge, where its flip-flops stand, fed by a registered address bus.
+     - Floorplan check of orientations; run r21 (the engine's address logic
+       stays in its column, 9,998 of overflow after three router iterations
+       against 20,158 in r19).
    * - B5
      - The SRAM address and mask pins allow only 0.04 ns of transition, which
        no cell meets at ss, and repair stops on them.
@@ -151,6 +155,45 @@ or run that covers it.
        configuration lists them as macro pins whose limit no cell meets. Macro
        timing is an estimate.
      - Sign-off electrical check (first full pass).
+   * - S1
+     - After ``rst_demod_n`` alone, with the flagged stamp word of a capture
+       already read, the write pointer restarts and the core sees 13 old
+       words. It takes the old flag and stamp, and the next capture lands 8
+       samples late against the wrong stamp. A core reset alone has the same
+       effect from the read side.
+     - high
+     - None needed. The core side reads and discards every word while no
+       capture is armed, and an arm waits for an empty FIFO before the core
+       looks for a first-word flag. The specification now says so for a
+       demodulator reset too.
+     - Bench runs ``reset_demod`` and ``reset_core``: each reset at every
+       offset from 0 to 11 demodulator cycles after sample 0, with the stamp
+       word still in the FIFO, then a capture checked exactly.
+   * - S2
+     - The core-in-reset status that the AHB slave reads is cleared
+       asynchronously by ``rst_core_n``, so it can change inside the setup
+       window of the slave's state, request and response flip-flops, and a
+       waiting access can end with a malformed ERROR or never end.
+     - high
+     - The status passes two more ``hclk`` flip-flops without reset before
+       the slave uses it. The ERROR window now starts by the fourth ``hclk``
+       edge of the reset and ends four edges after the release, and an access
+       that the core answered before the status arrived ends as answered.
+     - ``tests/cdc/reset_crossing.py`` (``make cdc``), which fails on the
+       earlier top; the bench's monitor of accesses waiting when
+       ``rst_core_n`` falls, in ``reset_min`` and ``reset_core``.
+   * - S3
+     - The units table gives the zoom lane 40-bit sums, but a strong arrival
+       at an integer lag sums to about :math:`8 \times 10^{11}`, which wraps a
+       signed 40-bit sum and moves the reported arrival.
+     - high
+     - None needed. The lanes have 44-bit sums, as the processing sequence
+       gives, and the specification's units table agrees. After block
+       floating point no captured symbol exceeds :math:`2^{39}` (the strongest
+       bench case reaches :math:`2^{38.5}`), so the extra bits are checked at
+       unit level.
+     - ``tests/zoom_lane`` (``make zoom-lane``): sums above :math:`2^{39}`
+       checked exactly, and a 40-bit copy that fails.
 
 The review also found that a logic stage between scan flip-flops holds about
 seven adder delays rather than eight, and that the pass-through needs three to

@@ -186,7 +186,8 @@ memory, to:
 * a write to ``CONFIG``, ``THRESHOLD`` or the reference window while
   ``STATUS.BUSY`` is set, and any access to the reference window while busy,
 * every access while the core is in reset (:doc:`specification` gives the
-  window), including one already waiting for the core.
+  window), including one already waiting for the core that the core has not
+  answered.
 
 Outside the ERROR cases ``hresp`` is low. While ``hresetn`` is low,
 ``hreadyout`` is high, ``hresp`` low, ``hrdata`` zero and transfers are
@@ -352,8 +353,10 @@ Requests that meet
   ignored.
 * The reference window and the datapath never meet, because the window gives
   ERROR while busy.
-* An access waiting for the core when ``rst_core_n`` falls ends with ERROR. A
-  write that reached the core before the reset may have taken effect.
+* An access waiting for the core when ``rst_core_n`` falls ends with ERROR,
+  unless the core answered it within the first three ``hclk`` cycles of the
+  reset (four, if the synchronizer settles late). A write that reached the core before the reset may have taken
+  effect.
 * A write in progress when ``hresetn`` falls may or may not take effect. The
   slave waits for the core's acknowledge to fall before it starts the next
   access.

@@ -52,10 +52,13 @@ reset only.
        reset values. A capture or computation in progress ends without a
        result and without an interrupt. The front end sees the arm request
        fall and ends its capture. Memory contents are kept, except a word
-       being written in the reset's first cycle. The bus side answers every
-       access with ERROR from the first ``hclk`` edge of the reset until two
-       ``hclk`` edges after the release, including an access that was already
-       waiting.
+       being written in the reset's first cycle. The bus side answers with ERROR
+       every access whose address phase comes from the fourth ``hclk`` edge
+       after the fall to the fourth edge after the release, and every later
+       one normally. An access that was already waiting ends with ERROR,
+       unless the core answered it before the status reached the bus side.
+       A late-settling synchronizer can move each bound by one edge, and with
+       ``test_mode`` high the window ends two edges after the release.
    * - ``rst_demod_n``
      - synchronized to ``clk_demod`` (two stages)
      - 100 ns
@@ -99,6 +102,11 @@ After a core reset alone the FIFO's read pointer restarts at zero while the
 write side keeps its own, so the core side first reads up to 15 stale words.
 It discards them, as it discards every word before a first-word flag, and they
 are gone within the 31 cycles that the next arm waits.
+After ``rst_demod_n`` alone the write pointer restarts instead, and the core
+side again sees up to 15 stale words, some of them perhaps with a first-word
+flag. The core side reads every word as it arrives, armed or not, and a
+capture only looks for its flag after the arm, so these words are gone before
+the next arm, which waits for an empty FIFO.
 The front end acknowledges and waits for a sample with both ``smp_valid`` and
 ``smp_start`` high. That sample is sample 0, and the next 2,047 samples with
 ``smp_valid`` high complete the capture. ``smp_start`` is ignored during a
@@ -512,7 +520,9 @@ Clock-domain crossings
    * - interrupt, ``clk_core`` to ``hclk``
      - two-stage synchronizer
    * - core-in-reset status, to ``hclk``
-     - reset synchronizer in ``hclk`` that ``rst_core_n`` clears
+     - reset synchronizer in ``hclk`` that ``rst_core_n`` clears, then two
+       ``hclk`` stages without reset, so that the bus logic never sees the
+       status change between clock edges
    * - ``pps``
      - two-stage synchronizer in ``clk_demod``
 
@@ -566,14 +576,15 @@ pin regions from them, so the floorplan script finds every object by name.
      - 683.1
      - ``residual_mem0`` .. ``residual_mem2``
    * - west-centre logic
-     - 520
-     - capture, zoom lanes and control, subtract, sequencer
+     - 660
+     - capture, zoom lanes and control, cross-spectrum and subtract,
+       sequencer, AHB-Lite slave and registers
    * - centre macros
      - 683.1
      - ``ref_mem0``, ``fft_bank0``, ``fft_bank2``
    * - east-centre logic
-     - 540
-     - FFT engine, cross-spectrum, peak search, AHB-Lite slave and registers
+     - 520
+     - FFT engine with its butterflies and peak search
    * - east macros
      - 683.1
      - ``ref_mem1``, ``fft_bank1``, ``fft_bank3``
@@ -602,23 +613,41 @@ pin regions from them, so the floorplan script finds every object by name.
      - 150
      - the pass-through, ``fft_bank2/3`` write data, the demodulator clock
 
-With a margin of 5 µm on each side the die is 3,299.3 × 1,669.6 µm, an aspect
-ratio of 1.98. Each macro row is placed so that the macros' top edges lie
+With a margin of 5 µm on each side the die is 3,419.3 × 1,669.6 µm, an aspect
+ratio of 2.05. Each macro row is placed so that the macros' top edges lie
 0.8 µm above a multiple of 6.9 µm, where their top pins reach the routing grid.
 The macros are unrotated: the residual memories in orientation S (``R180``),
 so that their port 0 data faces up and their controls face the zoom lanes, the
-reference memories in FS (``MX``), and the FFT banks in N.
+reference memories in FS (``MX``), the east FFT banks in N and the centre FFT
+banks in FN (``MY``). Each bank's port 0 controls then face the FFT engine,
+and only the registered read-address buses of port 1 run round the banks' far
+edges (run ``r21``).
 
 The two centre logic columns are wider than the plan's first estimate (400 and
 380 µm). At that width the cells fill them to about 40% after scan and repair,
-and the global placer diverged at a target density of 0.5. At 520 and 540 µm
-it converges at 0.45 (runs ``r7`` and ``r8``). The north-middle and
-middle-south channels are 100 µm instead of 60 µm because 426 nets run between
-the two centre logic columns and, at 60 µm, their repeaters crowded those
-channels and the router crossed the centre macros (run ``r8``). With these
-channels the placer converges at a density of 0.40 (run ``r9``). Global
-routing still overflows over the centre macros (9,442 in run ``r16``), so
-this floorplan is not final.
+and the global placer diverged at a target density of 0.5 (runs ``r7`` and
+``r8``). The north-middle and middle-south channels are 100 µm instead of
+60 µm, because at 60 µm the repeaters of the nets between the two centre
+columns crowded those channels (run ``r8``).
+
+The units are split between the two centre columns by their connections. The
+cross-spectrum unit exchanges about 550 nets with the zoom lanes and the
+sequencer but only about 140 with the FFT engine, so it stands in the
+west-centre column with them, and the AHB-Lite slave stands beside the
+sequencer, whose registers it reads. The FFT engine and its peak search fill
+the east-centre column. The columns are 660 and 520 µm wide, so that each is
+filled to about a quarter at synthesis (24.1% and 22.0%). At 620 and 440 µm
+the engine's column overflowed once placement repair had added its buffers,
+and butterfly cells spilled into the channels and the east strip (run
+``r21``).
+Global placement starts each unit in its own column (``flow/venosa_nta/seed_columns.tcl``)
+instead of from the centre of the core. Started from the centre, the placer
+spread the FFT engine, the peak search and the cross-spectrum unit over both
+centre columns, 610 nets crossed the centre macro column, and global routing
+overflowed over the centre macros (9,442 in run ``r16``). Started from the
+columns, 264 nets cross it, 140 of them the pass-through (run ``r19``), and
+with the centre banks mirrored and the wider columns the overflow after three
+router iterations fell from 20,158 (``r19``) to 4,908 (``r22``).
 
 Each macro has a 5 µm halo that is a hard placement blockage, and each channel
 segment over a macro column is a soft blockage, so that the global placer
@@ -627,13 +656,14 @@ repeaters stand there.
 
 Starting utilization is the standard-cell area at synthesis over the core area
 outside the macros and their halos, measured by ``tests/floorplan/check_floorplan.tcl``.
-With 496,444 µm² of cells it is 17.7%, against the specification's 45%. The
+With 496,494 µm² of cells it is 16.6%, against the specification's 45%. The
 macros take half of the core, and the columns and channels are sized by
 routing, not by area, so the target cannot be met by this floorplan. The
 figure is listed as open in ``signoff/pending``.
 
-The AHB-Lite pins, ``irq``, ``hclk``, ``hresetn`` and the core clock and reset
-stand on the north edge, ``pps`` over the west strip. The sample port, the
+The AHB-Lite pins, ``irq``, ``hclk`` and ``hresetn`` stand on the north edge
+over the west-centre column, the core clock and reset over the centre macro
+column, and ``pps`` over the west strip. The sample port, the
 demodulator clock and reset, and the pass-through inputs stand on the west
 edge, the pass-through outputs on the east edge level with the south channel,
 and the test and scan pins on the south edge.
@@ -641,7 +671,14 @@ and the test and scan pins on the south edge.
 The power grid has met1 rails, met4 straps of 1.6 µm every 27.14 µm outside
 the macros and met5 straps of 1.6 µm every 27.2 µm over the whole core, which
 land on each macro's met4 ring. Signals route on met1 to met4. The clock tree
-is built by the flow. Every net from the clock port down to the last buffer
-that drives another tree buffer is a trunk net and gets a non-default rule of
-double width and spacing on met3 and met4, and clock nets route on met3 and
-met4 only.
+is built by the flow in three steps. A 16x clock buffer stands beside each
+clock pin and drives the wire to the tree's root. The tree builder then builds
+each branch below a clock gate, and the ungated registers and SRAM clock pins,
+with its own latency balancing turned off, because its delay buffers overshot
+by up to 3 ns. Last, ``flow/venosa_nta/clock_balance.tcl`` walks the core
+clock tree from the sinks up and delays the early branches at each branch
+point with clock delay cells until every branch arrives within about 0.1 ns of
+the latest, at the slow corner with placement parasitics. Every net from the
+clock port down to the last buffer that drives another tree buffer is a trunk
+net and gets a non-default rule of double width and spacing on met3 and met4,
+and clock nets route on met3 and met4 only.

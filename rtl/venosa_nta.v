@@ -56,11 +56,23 @@ module venosa_nta #(
     );
 
     // core-in-reset status for the bus side
+    wire core_ready_async;
+
     nta_reset_sync core_ready_sync (
         .clk(hclk),
         .rst_n(rst_core_n),
         .test_mode(test_mode),
-        .rst_sync_n(core_ready)
+        .rst_sync_n(core_ready_async)
+    );
+
+    // The status falls asynchronously with rst_core_n, so it passes two more
+    // hclk stages before the bus logic uses it. They have no reset, so that
+    // neither reset can change them between clock edges.
+    nta_sync core_ready_stages (
+        .clk(hclk),
+        .rst_n(1'b1),
+        .d(core_ready_async),
+        .q(core_ready)
     );
 
     // register bridge

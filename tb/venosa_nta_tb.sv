@@ -140,6 +140,7 @@ module venosa_nta_tb;
   logic         seen_irq;
   logic         seen_hready;
   logic         seen_hresetn;
+  logic         seen_rst_core_n;
   logic         seen_hsel;
   logic [1:0]   seen_htrans;
   logic [139:0] seen_pt_out;
@@ -201,6 +202,7 @@ module venosa_nta_tb;
         seen_irq = irq;
         seen_hready = hready;
         seen_hresetn = hresetn;
+        seen_rst_core_n = rst_core_n;
         seen_hsel = hsel;
         seen_htrans = htrans;
       end
@@ -219,6 +221,12 @@ module venosa_nta_tb;
 
   task automatic wait_core_cycles(input int count);
     repeat (count) @(posedge clk_core);
+  endtask
+
+  // Wait for the edge that takes an address phase. The monitor's flags change at that same edge, so a waiting
+  // process cannot rely on them.
+  task automatic wait_address_phase();
+    do @(posedge hclk); while (!(seen_hsel && seen_hready && seen_htrans[1]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -274,6 +282,10 @@ module venosa_nta_tb;
 
   function automatic void bus_add_read(input bit [15:0] address);
     bus_add(make_op(1'b0, address, 32'h0));
+  endfunction
+
+  function automatic void bus_add_idle();
+    bus_add(make_op(1'b0, 16'h0, 32'h0, 3'd2, TRANS_IDLE));
   endfunction
 
   function automatic void bus_add_other(input int waits);
@@ -441,8 +453,41 @@ module venosa_nta_tb;
   bit monitor_enable = 1'b0;
   bit monitor_data_phase = 1'b0;
   bit monitor_error_first = 1'b0;
+  bit monitor_window_owed = 1'b0;
+
+  // rst_core_n as counted in hclk edges
+  bit     core_reset_fell = 1'b0;
+  bit     core_reset_rose = 1'b0;
+  bit     core_reset_spans_edge = 1'b0;
+  int     core_fall_edges = 0;
+  int     core_release_edges = 0;
+  bit     core_window = 1'b0;
+  bit     core_reset_error_owed = 1'b0;
+  longint core_reset_waiting = 0;
+  longint core_reset_answered = 0;
+  longint core_window_errors = 0;
+
+  always @(negedge rst_core_n) core_reset_fell = 1'b1;
+  always @(posedge rst_core_n) core_reset_rose = 1'b1;
+
+  // The bus side refuses every access from the fourth edge after the fall through the fourth edge after the
+  // release. The rules on rst_core_n hold only for a pulse that spans an hclk edge, because a shorter one need
+  // not stop a transfer.
+  function automatic void count_core_reset_edges();
+    if (core_reset_fell) begin
+      core_fall_edges = 1;
+      core_release_edges = 0;
+      core_reset_spans_edge = (seen_rst_core_n === 1'b0);
+    end else if (core_fall_edges > 0 && core_fall_edges < 100) begin
+      core_fall_edges++;
+    end
+    if (core_reset_rose) core_release_edges = 1;
+    else if (core_release_edges > 0 && core_release_edges < 100) core_release_edges++;
+    core_window = core_reset_spans_edge && core_fall_edges >= 4 && core_release_edges <= 4;
+  endfunction
 
   always @(posedge hclk) begin
+    count_core_reset_edges();
     if (monitor_enable) begin
       if (seen_hresetn !== 1'b1) begin
         if (seen_hreadyout !== 1'b1 || seen_hresp !== 1'b0 || seen_hrdata !== 32'h0)
@@ -450,7 +495,18 @@ module venosa_nta_tb;
                          seen_hreadyout, seen_hresp, seen_hrdata));
         monitor_data_phase = 1'b0;
         monitor_error_first = 1'b0;
+        monitor_window_owed = 1'b0;
+        core_reset_error_owed = 1'b0;
       end else begin
+        // A transfer that the core has not answered by the third edge after rst_core_n falls is owed ERROR,
+        // and its first ERROR cycle comes at the fourth.
+        if (core_reset_spans_edge && core_fall_edges == 3 && monitor_data_phase && seen_hreadyout === 1'b0 &&
+            seen_hresp === 1'b0) begin
+          core_reset_error_owed = 1'b1;
+          core_reset_waiting++;
+        end
+        if (core_reset_error_owed && core_fall_edges == 4 && (seen_hreadyout !== 1'b0 || seen_hresp !== 1'b1))
+          fail("ERROR for a transfer waiting at rst_core_n did not start at the fourth hclk edge");
         if (monitor_data_phase) begin
           if (seen_hreadyout === 1'b0) begin
             if (seen_hresp === 1'b1) begin
@@ -464,7 +520,16 @@ module venosa_nta_tb;
           end else if (seen_hreadyout === 1'b1) begin
             if (seen_hresp === 1'b1 && !monitor_error_first) fail("one-cycle ERROR response");
             if (seen_hresp !== 1'b1 && monitor_error_first) fail("ERROR response ended with OKAY");
+            if (seen_hresp !== 1'b1 && core_reset_error_owed)
+              fail("transfer waiting when rst_core_n fell ended with OKAY, expected ERROR");
+            if (seen_hresp !== 1'b1 && monitor_window_owed)
+              fail("transfer in the ERROR window of rst_core_n ended with OKAY");
+            if (seen_hresp !== 1'b1 && core_reset_spans_edge && core_fall_edges >= 1 && core_fall_edges <= 3)
+              core_reset_answered++;
+            if (seen_hresp === 1'b1 && monitor_window_owed) core_window_errors++;
             monitor_data_phase = 1'b0;
+            monitor_window_owed = 1'b0;
+            core_reset_error_owed = 1'b0;
           end else begin
             fail("hreadyout unknown in a data phase");
           end
@@ -475,9 +540,12 @@ module venosa_nta_tb;
         if (seen_hsel && seen_hready && seen_htrans[1]) begin
           monitor_data_phase = 1'b1;
           monitor_error_first = 1'b0;
+          monitor_window_owed = core_window;
         end
       end
     end
+    core_reset_fell = 1'b0;
+    core_reset_rose = 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -1615,11 +1683,83 @@ module venosa_nta_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // One-sided reset with words in the sample FIFO
+
+  // Samples come every second demodulator cycle, so the FIFO holds unread words for most of a capture. Until
+  // eight more words are written, its memory also still holds the flagged stamp word, which a core side that
+  // kept or reread stale words would take as the start of the next capture. The next capture is armed as soon
+  // as the bus allows, and a forced PPS edge gives it a stamp that differs from every earlier one.
+  task automatic reset_with_words_queued(input bit core, input int offset, input string next_case,
+                                         input string what, input int period_min = 2, input int period_max = 2);
+    bit [31:0] status;
+
+    // Start a capture and reset one side after sample 0
+    arm(what);
+    stream_period_min = 2;
+    stream_period_max = 2;
+    stream_first_start = 1'b1;
+    stream_on = 1'b1;
+    while (stream_first_start || sample0_pending) @(posedge clk_demod);
+    repeat (offset) @(posedge clk_demod);
+    #(1.0 + ($urandom % 1000) * (demod_period - 2.0) / 1000.0);
+    if (core) pulse_core_reset(100.0 + $urandom % 50);
+    else pulse_demod_reset(100.0 + $urandom % 50);
+    stream_on = 1'b0;
+
+    // Wait for LOST, or for the end of the ERROR window
+    if (core) begin
+      wait_bus_cycles(3);
+    end else begin
+      status = 32'h0;
+      for (int poll = 0; poll < 20 && !status[3]; poll++) read_register(REG_STATUS, status);
+      if ((status & 32'h0F) !== STATUS_LOST)
+        fail($sformatf("%s: STATUS 0x%08h after rst_demod_n, expected LOST", what, status));
+    end
+
+    fork
+      begin
+        wait_demod_cycles(10);
+        raise_pps(1'b1);
+      end
+    join_none
+
+    // Arm the next capture and check its stamp, or all of its results
+    if (next_case != "") begin
+      run_case(next_case, period_min, period_max);
+      return;
+    end
+    capture_stamp(what, 32'h0, 2, 2);
+    if (!sample0_stamp_known) fail($sformatf("%s: bench error: stamp unknown after a forced PPS edge", what));
+    write_register(REG_CONTROL, CONTROL_ABORT);
+    wait_idle(what, status);
+    stream_on = 1'b0;
+    if ((status & 32'h0F) !== (core ? STATUS_ABORTED : STATUS_ABORTED | STATUS_LOST))
+      fail($sformatf("%s: STATUS 0x%08h after ABORT", what, status));
+    write_register(REG_STATUS, STATUS_EVENTS);
+  endtask
+
+  task automatic reset_sweep(input bit core, input string next_case, input int period_min, input int period_max);
+    string name;
+    int    exact_offset;
+    name = core ? "rst_core_n" : "rst_demod_n";
+    exact_offset = $urandom % 8;
+    pps_enable = 1'b0;
+    while (pps) @(posedge clk_demod);
+    for (int offset = 0; offset < 12; offset++)
+      reset_with_words_queued(core, offset, "", $sformatf("%s %0d cycles after sample 0", name, offset));
+    reset_with_words_queued(core, 600 + $urandom % 400, "", $sformatf("%s in mid-capture", name));
+    note($sformatf("%s with words in the FIFO: every next stamp exact", name));
+    reset_with_words_queued(core, exact_offset, next_case,
+                            $sformatf("%s %0d cycles after sample 0, next capture", name, exact_offset), period_min,
+                            period_max);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Core reset alone
 
-  // Release the reset in the middle of an hclk cycle and drive an address phase at once, so that the first edge
-  // after the release takes it. That access falls in the ERROR window and the one behind it must complete.
-  task automatic core_reset_then_access(input string what, input real length_ns = 100.0);
+  // Release the reset in the middle of an hclk cycle, then place the first access at the last edge of the ERROR
+  // window or at the first edge after it.
+  task automatic core_reset_then_access(input string what, input bit window_edge, input real length_ns = 100.0);
     @(posedge hclk);
     #(3.0 + ($urandom % 10));
     rst_core_n = 1'b0;
@@ -1627,19 +1767,70 @@ module venosa_nta_tb;
     forget_results();
     #(length_ns);
     rst_core_n = 1'b1;
-    first_access_after_core_reset(what);
+    first_access_after_core_reset(what, window_edge);
   endtask
 
-  task automatic first_access_after_core_reset(input string what);
+  // Called in the cycle of the release. Idle transfers fill the edges before the first access, because the
+  // first address phase is driven at once.
+  task automatic first_access_after_core_reset(input string what, input bit window_edge);
+    int first;
+    first = window_edge ? 3 : 4;
     bus_clear();
+    repeat (first) bus_add_idle();
     bus_add_read(REG_STATUS);
     bus_add_read(REG_STATUS);
     bus_add_read(REG_ID);
     bus_run(1'b1);
-    expect_error_response(0, {what, ", first cycle after rst_core_n"});
-    expect_value(1, 32'h0, {what, ", after rst_core_n"});
-    expect_value(2, 32'h4E54_0100 | 32'(zoom_lanes), {what, ", after rst_core_n"});
+    if (window_edge) begin
+      expect_error_response(first, {what, ", fourth hclk edge after rst_core_n"});
+    end else begin
+      expect_value(first, 32'h0, {what, ", fifth hclk edge after rst_core_n"});
+    end
+    expect_value(first + 1, 32'h0, {what, ", after rst_core_n"});
+    expect_value(first + 2, 32'h4E54_0100 | 32'(zoom_lanes), {what, ", after rst_core_n"});
     check_reset_values({what, ", after rst_core_n"});
+  endtask
+
+  // rst_core_n in each cycle of a waiting read. A read that the core answered before the status reached the
+  // bus side ends with OKAY and its value, every other with ERROR, and the sweep must see both.
+  task automatic core_reset_in_read();
+    bit [31:0] value;
+    realtime   fall_time;
+    realtime   end_time;
+    int        answered;
+    int        refused;
+    answered = 0;
+    refused = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      value = $urandom & 32'h007F_FFFF;
+      write_register(REG_THRESHOLD, value);
+      fork
+        begin
+          bus_clear();
+          bus_add_read(REG_THRESHOLD);
+          bus_run();
+          end_time = $realtime;
+        end
+        begin
+          wait_address_phase();
+          repeat (offset) @(posedge hclk);
+          #(2.0 + ($urandom % 1600) / 100.0);
+          fall_time = $realtime;
+          pulse_core_reset(100.0);
+        end
+      join
+      if (bus_error[0]) begin
+        refused++;
+      end else begin
+        expect_value(0, value, $sformatf("read with rst_core_n %0d cycles after its address phase", offset));
+        if (end_time > fall_time) answered++;
+      end
+      wait_bus_cycles(6);
+    end
+    if (answered == 0 || refused == 0)
+      fail($sformatf("rst_core_n in a waiting read: %0d answered, %0d refused, expected both", answered, refused));
+    note($sformatf("rst_core_n in each cycle of a waiting read: %0d answered with their value, %0d refused",
+                   answered, refused));
   endtask
 
   task automatic test_reset_core();
@@ -1659,7 +1850,7 @@ module venosa_nta_tb;
     start_case(2, 3);
     wait_demod_cycles(600 + $urandom % 400);
     note("rst_core_n during a capture");
-    core_reset_then_access("capture");
+    core_reset_then_access("capture", 1'b1);
     wait_case_sent();
     expect_irq_low(50, "after rst_core_n during a capture");
 
@@ -1674,10 +1865,12 @@ module venosa_nta_tb;
     drive_case(2, 3);
     wait_core_cycles(3000 + $urandom % 12000);
     note("rst_core_n during processing");
-    core_reset_then_access("processing");
+    core_reset_then_access("processing", 1'b0);
     expect_irq_low(100, "after rst_core_n during processing");
     check_reset_values("after rst_core_n during processing");
-    run_case("random_5", 2, 6);
+
+    // Reset with the first words of a capture in the FIFO, then a whole case
+    reset_sweep(1'b1, "random_5", 2, 6);
 
     // Reset during a waiting read, released after its ERROR
     note("rst_core_n during a waiting read");
@@ -1690,7 +1883,7 @@ module venosa_nta_tb;
         error_time = $realtime;
       end
       begin
-        while (!monitor_data_phase) @(posedge hclk);
+        wait_address_phase();
         @(posedge hclk);
         #(3.0 + ($urandom % 10));
         rst_core_n = 1'b0;
@@ -1703,7 +1896,7 @@ module venosa_nta_tb;
     join
     expect_error_response(0, "read waiting at rst_core_n");
     if (error_time > release_time) fail("ERROR for the waiting read came after rst_core_n was released");
-    first_access_after_core_reset("waiting read");
+    first_access_after_core_reset("waiting read", 1'b1);
 
     // Reset during a waiting write, with another access while the core is still in reset
     note("rst_core_n during a waiting write");
@@ -1723,7 +1916,7 @@ module venosa_nta_tb;
         error_time = $realtime;
       end
       begin
-        while (!monitor_data_phase) @(posedge hclk);
+        wait_address_phase();
         @(posedge hclk);
         #(3.0 + ($urandom % 10));
         rst_core_n = 1'b0;
@@ -1735,7 +1928,10 @@ module venosa_nta_tb;
       end
     join
     if (error_time > release_time) fail("accesses during rst_core_n were not answered before its release");
-    first_access_after_core_reset("waiting write");
+    first_access_after_core_reset("waiting write", 1'b0);
+    core_reset_in_read();
+    note($sformatf("rst_core_n: %0d waiting transfers got ERROR, %0d answered in its first three cycles, %0d %s",
+                   core_reset_waiting, core_reset_answered, core_window_errors, "refused in its window"));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1779,6 +1975,9 @@ module venosa_nta_tb;
     wait_bus_cycles(20);
     expect_register(REG_STATUS, 32'h0, "rst_demod_n while idle");
 
+    // Reset with the first words of a capture in the FIFO
+    reset_sweep(1'b0, quick_case, 2, 2);
+
     // The first capture after LOST is exact, and a reset during its processing changes no result
     pps_enable = 1'b1;
     wait_demod_cycles(1000);
@@ -1812,7 +2011,7 @@ module venosa_nta_tb;
         bus_run();
       end
       begin
-        while (!monitor_data_phase) @(posedge hclk);
+        wait_address_phase();
         @(posedge hclk);
         #(DRIVE_DELAY);
         hresetn = 1'b0;
@@ -2031,10 +2230,19 @@ module venosa_nta_tb;
           begin
             @(posedge hclk);
             repeat (offset) @(posedge hclk);
-            if (bridge_kinds[k] != KIND_BUS && bridge_kinds[k] != KIND_ALL) #(2.0 + $urandom % 16);
+            // At odd offsets rst_core_n falls less than 1 ns before an hclk edge, so the core-in-reset status
+            // changes just ahead of the edge that takes it into the bus side's stages.
+            if (bridge_kinds[k] == KIND_CORE && offset % 2 == 1)
+              #(bus_period - 0.05 - ($urandom % 900) / 1000.0);
+            else if (bridge_kinds[k] != KIND_BUS && bridge_kinds[k] != KIND_ALL)
+              #(2.0 + $urandom % 16);
             apply_reset(bridge_kinds[k]);
           end
         join
+        if (!bus_cut[0] && !bus_error[0] && !bus_cut[1] && !bus_error[1] && bus_rdata[1] !== new_value &&
+            (bridge_kinds[k] == KIND_BUS || bus_rdata[1] !== 32'h0))
+          fail($sformatf("%s: read of THRESHOLD after an OKAY write got 0x%08h, expected 0x%08h%s", what,
+                         bus_rdata[1], new_value, bridge_kinds[k] == KIND_BUS ? "" : " or 0"));
         wait_bus_cycles(8);
         read_register(REG_THRESHOLD, status);
         if (bridge_kinds[k] == KIND_BUS) begin
@@ -2050,7 +2258,8 @@ module venosa_nta_tb;
         after_reset(bridge_kinds[k], what);
       end
     end
-    note("resets at every cycle of a bridge access");
+    note($sformatf("resets at every cycle of a bridge access, %0d waiting transfers got ERROR, %0d %s",
+                   core_reset_waiting, core_reset_answered, "answered in the first three cycles of rst_core_n"));
 
     // review L1: each reset at each cycle of the arm handshake
     for (int offset = 0; offset < 16; offset++) begin

@@ -48,7 +48,7 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model checks, four-state reset check, sign-off `lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model checks, four-state reset check, reset-crossing and zoom-lane checks with their bad inputs, sign-off `lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make bench` | the bench alone through `signoff` |
 | `make model`, `make cases` | the reference model's checks, and the case files regenerated |
 | `make synth`, `make place`, `make groute` | the physical flow, one folder per `RUN` under `build/flow` |
@@ -57,6 +57,9 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make scan-shift`, `make scan-shift-bad` | the scan shift through every chain of a netlist, and its bad inputs |
 | `make signoff` | the whole flow from a clean run folder, `signoff run` in both modes at every corner, then the project's own checks |
 | `make cells` | the cell count at each lane count |
+| `make reset-crossing`, `make reset-crossing-bad` | the check that the core-in-reset status reaches the bus logic only through two `hclk` stages, and a top without them, which must fail |
+| `make zoom-lane`, `make zoom-lane-bad` | the zoom lane's 44-bit sums above 2^39 at unit level, and a 40-bit copy, which must fail |
+| `make views` | the hand-off views of the routed block: GDS, abstract LEF, Liberty for each corner (one session a corner), netlist, SPEF and SDC, in `build/views` |
 
 The specification, with the floorplan, is in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, the design review in
