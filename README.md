@@ -25,7 +25,7 @@ clock tree's skew, detailed routing and the sign-off run are the next work.
 | zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst` |
 | size | about 38,000 cells | 68,011 cells at synthesis (miss) | flow synthesis, commit 4fa5b70 |
 | bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 30.1 s | sign-off `bench` |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (miss), 18 of 20 | sign-off `mutants`, commit a1a92b4 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` in CI, commit 463246e |
 | coverage | 90% of lines and branches | 99.8%, 99.7% | sign-off `coverage` |
 | core clock setup at placement, ss with derates | WNS at least −0.63 ns | −0.711 ns, 28 endpoints (miss) | run r18 |
 | demodulator and bus clocks at placement | WNS at least 0 | +0.885 ns, +6.597 ns | run r18 |
@@ -75,11 +75,6 @@ through global route with the floorplan and scan checks, and the scripts for
 the clock trunks, the skew and the scan shift.
 
 Open, each with its figure above or in `signoff/pending`:
-
-- Mutants: 25 of 30 caught over all modules (26 of 30 at 2b890b3). The power
-  units' carry select moved the draw onto a mutant that removes the reset of
-  the zoom unit's stream pipe; no input reaches a difference, but its
-  equivalence proof does not finish.
 
 - The cell count is 68,011 against about 38,000. The full-precision complex
   multipliers, the peak search's power units and the mapping's fast adders
