@@ -132,7 +132,7 @@ or run that covers it.
        their halos, measured by the project's own script. The outline is built
        bottom up and shrunk toward 45% as far as global routing allows, and a
        trial at the 45% outline shows where the limit lies.
-     - Runs r1 to r9 and r19 to r22; the floorplan check in CI gives 16.6%
+     - Runs r1 to r9 and r19 to r23; the floorplan check in CI gives 15.2%
        at the chosen outline, listed as open.
    * - B4
      - FS leaves the residual memories' port 0 controls on the west edge, in

@@ -606,15 +606,16 @@ pin regions from them, so the floorplan script finds every object by name.
      - ``residual_mem1`` data, ``fft_bank0/1`` read data and address, nets
        between the centre logic columns
    * - middle-south
-     - 100
+     - 130
      - ``residual_mem2`` data, ``fft_bank0/1`` write data, ``fft_bank2/3``
        read data, nets between the centre logic columns
    * - south
-     - 150
-     - the pass-through, ``fft_bank2/3`` write data, the demodulator clock
+     - 200
+     - the pass-through and its pins, ``fft_bank2/3`` write data, the
+       demodulator clock
 
-With a margin of 5 µm on each side the die is 3,419.3 × 1,669.6 µm, an aspect
-ratio of 2.05. Each macro row is placed so that the macros' top edges lie
+With a margin of 5 µm on each side the die is 3,419.3 × 1,749.6 µm, an aspect
+ratio of 1.95. Each macro row is placed so that the macros' top edges lie
 0.8 µm above a multiple of 6.9 µm, where their top pins reach the routing grid.
 The macros are unrotated: the residual memories in orientation S (``R180``),
 so that their port 0 data faces up and their controls face the zoom lanes, the
@@ -626,8 +627,8 @@ edges (run ``r21``).
 The two centre logic columns are wider than the plan's first estimate (400 and
 380 µm). At that width the cells fill them to about 40% after scan and repair,
 and the global placer diverged at a target density of 0.5 (runs ``r7`` and
-``r8``). The north-middle and middle-south channels are 100 µm instead of
-60 µm, because at 60 µm the repeaters of the nets between the two centre
+``r8``). The north-middle and middle-south channels are 100 and 130 µm instead
+of 60 µm, because at 60 µm the repeaters of the nets between the two centre
 columns crowded those channels (run ``r8``).
 
 The units are split between the two centre columns by their connections. The
@@ -636,7 +637,7 @@ sequencer but only about 140 with the FFT engine, so it stands in the
 west-centre column with them, and the AHB-Lite slave stands beside the
 sequencer, whose registers it reads. The FFT engine and its peak search fill
 the east-centre column. The columns are 660 and 520 µm wide, so that each is
-filled to about a quarter at synthesis (24.1% and 22.0%). At 620 and 440 µm
+filled to about a fifth at synthesis (23.0% and 21.0%). At 620 and 440 µm
 the engine's column overflowed once placement repair had added its buffers,
 and butterfly cells spilled into the channels and the east strip (run
 ``r21``).
@@ -647,7 +648,13 @@ centre columns, 610 nets crossed the centre macro column, and global routing
 overflowed over the centre macros (9,442 in run ``r16``). Started from the
 columns, 264 nets cross it, 140 of them the pass-through (run ``r19``), and
 with the centre banks mirrored and the wider columns the overflow after three
-router iterations fell from 20,158 (``r19``) to 4,908 (``r22``).
+router iterations fell from 20,158 (``r19``) to 4,908 (``r22``). The rest lay
+in the middle-south channel of the centre column and over the south row,
+where the pass-through's pins stood beside ``residual_mem2`` and sent their
+nets over it. With the pass-through pins level with the south channel, the
+south channel at 200 µm so that they fit at two tracks apart, and the
+middle-south channel at 130 µm, the overflow after three iterations is 685
+(run ``r23``).
 
 Each macro has a 5 µm halo that is a hard placement blockage, and each channel
 segment over a macro column is a soft blockage, so that the global placer
@@ -656,7 +663,7 @@ repeaters stand there.
 
 Starting utilization is the standard-cell area at synthesis over the core area
 outside the macros and their halos, measured by ``tests/floorplan/check_floorplan.tcl``.
-With 496,494 µm² of cells it is 16.6%, against the specification's 45%. The
+With 496,494 µm² of cells it is 15.2%, against the specification's 45%. The
 macros take half of the core, and the columns and channels are sized by
 routing, not by area, so the target cannot be met by this floorplan. The
 figure is listed as open in ``signoff/pending``.
@@ -665,8 +672,8 @@ The AHB-Lite pins, ``irq``, ``hclk`` and ``hresetn`` stand on the north edge
 over the west-centre column, the core clock and reset over the centre macro
 column, and ``pps`` over the west strip. The sample port, the
 demodulator clock and reset, and the pass-through inputs stand on the west
-edge, the pass-through outputs on the east edge level with the south channel,
-and the test and scan pins on the south edge.
+edge, the pass-through outputs on the east edge, both level with the south
+channel, and the test and scan pins on the south edge.
 
 The power grid has met1 rails, met4 straps of 1.6 µm every 27.14 µm outside
 the macros and met5 straps of 1.6 µm every 27.2 µm over the whole core, which

@@ -16,3 +16,6 @@ r16,2026-12-24,4fa5b70,global route,-1.733,-10.335,0.151,9442,,496187,100 um mid
 r18,2026-12-24,5d88df9,placement,-0.711,-9.350,0.152,,,496444,committed settings with the power add split; worst path the peak search's first carry-save stage
 r19,2026-12-24,5d88df9+,clock tree,0.001,0.000,-0.387,20158,,496444,units seeded into their columns (620/440 um); 264 nets across the centre macros; skew balanced by script 0.921 ns (est.); overflow after 3 router iterations
 r20,2026-12-24,5d88df9+,clock tree,0.000,0.000,,,,496444,r19 with the synthesis buffers removed; placed -6.133 ns before repair; global route stopped unfinished
+r21,2026-12-24,463246e,clock tree,-0.490,-4.0,0.050,9998,,496494,centre FFT banks mirrored (FN); engine column 440 um overflowed into channels; overflow after 3 router iterations
+r22,2026-12-24,463246e,global route,0.018,0.000,0.050,4494,,496494,columns 660/520 um; skew 0.361/0.223 ns (est.); full global route stopped after an hour removing trunk rules one net at a time
+r23,2026-12-24,463246e,clock tree,0.013,0.000,0.050,685,,496494,pass-through pins in a 200 um south channel and a 130 um middle-south channel; placer step bound 1.02 after a diverged first try; overflow after 3 router iterations

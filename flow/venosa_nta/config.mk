@@ -48,7 +48,7 @@ export FLOORPLAN_MARGIN ?= 5
 export FLOORPLAN_STRIP ?= 90
 export FLOORPLAN_WEST_CENTRE ?= 660
 export FLOORPLAN_EAST_CENTRE ?= 520
-export FLOORPLAN_CHANNELS ?= 60 100 100 150
+export FLOORPLAN_CHANNELS ?= 60 100 130 200
 export FLOORPLAN_HALO ?= 5
 export DIE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl die)
 export CORE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl core)
@@ -70,6 +70,9 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 # with the 100 um channels and at 0.5 with any, the routability mode packs the
 # columns, and the timing-driven mode diverged with this netlist.
 export PLACE_DENSITY ?= 0.40
+# A smaller step bound keeps the placer from diverging from the column seeds
+# (run r23, first try).
+export MAX_PLACE_STEP_COEF = 1.02
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1

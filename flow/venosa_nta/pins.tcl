@@ -35,8 +35,9 @@ set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] -region top:
 # north: pps over the west strip, beside its synchronizer in the front end
 set_io_pin_constraint -pin_names [port_names {pps}] -region top:[span [dict get $columns west_strip]]
 
-# west: pass-through inputs level with the south channel and row, which carry the bus east
-set pass_band [list $die_bottom [lindex [dict get $rows south_row] 1]]
+# west: pass-through inputs level with the south channel, which carries the bus east.
+# Pins beside the south row's macros sent their nets over those macros.
+set pass_band [list $die_bottom [lindex [dict get $rows south] 1]]
 set_io_pin_constraint -pin_names [port_names {pt_in[*]}] -region left:[span $pass_band]
 
 # west: sample port, demodulator clock and reset above them
@@ -44,7 +45,7 @@ set sample_band [list [lindex [dict get $rows middle_south] 0] [lindex [dict get
 set_io_pin_constraint -pin_names [port_names {clk_demod rst_demod_n smp_i[*] smp_q[*] smp_valid smp_start}] \
     -region left:[span $sample_band]
 
-# east: pass-through outputs level with the south channel and row
+# east: pass-through outputs level with the south channel
 set_io_pin_constraint -pin_names [port_names {pt_out[*]}] -region right:[span $pass_band]
 
 # south: test and scan ports

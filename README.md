@@ -9,12 +9,15 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![Routing demand at global route, run r16](runs/r16_demand.png)
+![Routing demand at global route after three router iterations, run r23](runs/r23_demand.png)
 
-The block is not signed off. The full RTL passes its bench and
-coverage, and the design is placed on the designed floorplan, but global
-routing still overflows over the centre macros. The routable floorplan, the
-clock tree's skew, detailed routing and the sign-off run are the next work.
+The block is not signed off. The full RTL passes its bench, mutants and
+coverage in CI. The design is placed on the designed floorplan, with each unit
+started in its own logic column, and after the clock tree and repair it meets
+setup and hold within a few tens of picoseconds at placement parasitics, with
+the core clock's skew within its limit (estimate). Global routing still
+overflows (685 after three router iterations, run r23), so there is no
+detailed routing, GDS or full sign-off run yet.
 
 ## Targets and results
 
@@ -23,22 +26,26 @@ clock tree's skew, detailed routing and the sign-off run are the next work.
 | forward transform and cross-spectrum | 13,000 cycles | 7,785 | bench `test=workload` |
 | longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | bench `test=workload` |
 | zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst` |
-| size | about 38,000 cells | 68,011 cells at synthesis (miss) | flow synthesis, commit 4fa5b70 |
-| bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 30.1 s | sign-off `bench` |
+| size | about 38,000 cells | 68,206 cells at synthesis (miss) | flow synthesis, commit 463246e (run r21) |
+| bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 34.4 s (45 to 50 s on a loaded machine) | sign-off `bench`, commit 463246e |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` in CI, commit 463246e |
-| coverage | 90% of lines and branches | 99.8%, 99.7% | sign-off `coverage` |
-| core clock setup at placement, ss with derates | WNS at least −0.63 ns | −0.711 ns, 28 endpoints (miss) | run r18 |
-| demodulator and bus clocks at placement | WNS at least 0 | +0.885 ns, +6.597 ns | run r18 |
-| global-route overflow | 0 | 9,442 (miss) | run r16 |
-| starting utilization | 45% | 17.7% (miss) | floorplan check, run r18 |
-| aspect ratio | about 2 | 1.98 (3,299.3 × 1,669.6 µm) | `doc/specification.rst` |
-| core clock skew | 0.6 ns | 3.388 ns after the tree, estimate (miss) | run r10 |
+| coverage | 90% of lines and branches | pass (99.8% and 99.7% at 2b890b3) | sign-off `coverage` in CI, commit 153ac62 |
+| core clock setup, ss with derates | WNS at least −0.63 ns | −4.161 ns placed before repair; −0.01 ns after the tree and repair | run r22 |
+| hold, ff | WNS at least 0 | −0.04 ns after the tree and repair | run r22 |
+| demodulator and bus clocks, placed | WNS at least 0 | +6.121 ns, +6.335 ns | run r22 |
+| global-route overflow | 0 | 685 after three router iterations (miss); 4,908 in r22 | run r23 |
+| starting utilization | 45% | 15.2% (miss) | floorplan check, run r23 |
+| aspect ratio | about 2 | 1.95 (3,419.3 × 1,749.6 µm) | `doc/specification.rst` |
+| core clock skew | 0.6 ns | 0.361 ns slow, 0.223 ns fast after the tree, estimate | run r22 |
 | scan chains | eight, each in one domain | eight, shift check passes on a placed netlist | run r9 |
+| reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
+| zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
-The bench and coverage figures come from commit 2b890b3 (the bench passes
-unchanged on 5d88df9), the flow figures from the runs named, each
-recorded in `runs/` with its commit. Run r18 is commit 5d88df9 at the
-committed settings.
+The bench, mutant and coverage figures come from the CI run of commit
+153ac62, the flow figures from the runs named, each recorded in `runs/` with
+its commit. Runs r21 and r22 use the RTL of commit 463246e; r22 is at the
+committed settings. Timing after the tree uses placement parasitics with
+propagated clocks, at both corners.
 
 ## Using the repository
 
@@ -69,26 +76,36 @@ Run records are in `runs/`, and every open item is in `signoff/pending`.
 ## Status
 
 Closed: the specification and floorplan, the bit-exact model and its cases,
-the full RTL, the bench with ten runs, coverage in CI, the
-four-state reset check, the constraints by mode, the grade script, the flow
-through global route with the floorplan and scan checks, and the scripts for
-the clock trunks, the skew and the scan shift.
+the full RTL, the bench with ten runs, mutants and coverage in CI, the
+four-state reset check, the reset-crossing and zoom-lane checks, the
+constraints by mode, the grade script, the flow through the clock tree with
+the floorplan and scan checks, the core clock's branch balancing, and the
+scripts for the clock trunks, the skew, the scan shift and the hand-off views.
+The three cases of the second plan review (rows S1 to S3 in
+`doc/design_review.rst`) have their tests: the first and third were already
+handled, and the second was fixed in the RTL.
 
 Open, each with its figure above or in `signoff/pending`:
 
-- The cell count is 68,011 against about 38,000. The full-precision complex
+- Global routing still overflows: 685 after three router iterations, mostly
+  over the west and centre macros (run r23, the committed floorplan). At
+  r22's 4,500, the full routing step kept removing the clock trunks'
+  double-width rule one net at a time and starting its passes again, and was
+  stopped after an hour. Run r23 is routing at the time of this commit.
+- No detailed routing, GDS, clock-trunk report on a routed database, scan
+  shift on the final netlist, hand-off views (`make views` has not run) or
+  full sign-off run exists yet.
+- The cell count is 68,206 against about 38,000. The full-precision complex
   multipliers, the peak search's power units and the mapping's fast adders
   are larger than planned.
-- Starting utilization is 17.7% against 45%. The macros take half of the core,
+- Starting utilization is 15.2% against 45%. The macros take half of the core,
   and the columns and channels are sized by the placer's convergence and by
-  the nets that cross between the centre columns (runs r7 to r9).
-- The core clock misses by 0.711 ns after placement (5.7% of the period,
-  against about 5%), in the first carry-save stage of the peak search's power
-  unit (run r18).
-- Global routing overflows by 9,442, mostly in gcells of zero capacity over
-  the centre macros (run r16). Wider columns and taller channels did not
-  remove it, and its cause is not yet found.
-- The clock tree leaves the gated branches and the SRAM clock pins about 3 ns
-  apart (an estimate from placement parasitics). Detailed routing, the
-  clock-trunk report on a routed database and the full sign-off run have not
-  been done.
+  routing (runs r7 to r9, r19 to r23).
+- Before timing repair, placed setup misses by 4.161 ns on the butterflies'
+  mode select, a net of about 150 loads spread between four banks; repair
+  after the tree mends it (run r22).
+- The global placer, started from the column seeds, diverged once with
+  taller channels (run r23, first try) and converged with a smaller step
+  bound (1,353 iterations); nothing yet checks a placement for divergence.
+- The clock balance adds about 1,000 delay cells, and the core clock's
+  insertion delay is about 9 ns at the slow corner.
