@@ -49,7 +49,7 @@ GROUTE_ODB ?= 3_place.odb
 listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed as open in signoff/pending"; }
 BAD_CASES := tests/cases/floorplan_wrong_layer.mk tests/cases/floorplan_flipped_macro.tcl
 
-.PHONY: snapshot grade synth floorplan place groute ci-flow cts route finish clock-checks views floorplan-check floorplan-check-bad clean-run
+.PHONY: snapshot grade synth floorplan place groute ci-flow cts route finish clock-checks clock-checks-bad views floorplan-check floorplan-check-bad clean-run
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -108,6 +108,25 @@ clock-checks:
 	for corner in slow fast; do \
 		$(CHECK_ENV) SKEW_CORNER=$$corner $(OPENROAD) flow/venosa_nta/clock_skew.tcl 2>&1 | tee $(LOGS)/clock_skew_$$corner.log; \
 	done
+
+# Bad inputs: the routed database with the rule off one trunk net, and with
+# one register clocked through four delay cells. Each check must fail.
+CLOCK_BAD := build/checks/clock_bad
+clock-checks-bad:
+	rm -rf $(CLOCK_BAD); mkdir -p $(CLOCK_BAD)
+	ln -sfn $(CURDIR)/$(RESULTS)/6_final.spef $(CLOCK_BAD)/6_final.spef
+	for case in rule skew; do \
+		$(CHECK_ENV) BAD_CASE=$$case BAD_ODB=$(CURDIR)/$(CLOCK_BAD)/bad_$$case.odb \
+			$(OPENROAD) tests/clock/bad_db.tcl > $(CLOCK_BAD)/make_$$case.log 2>&1 || exit 1; \
+	done
+	status=0; $(CHECK_ENV) FLOW_RESULTS=$(CURDIR)/$(CLOCK_BAD) FLOW_REPORTS=$(CURDIR)/$(CLOCK_BAD) FLOW_ODB=bad_rule.odb \
+		$(OPENROAD) flow/venosa_nta/trunk_report.tcl > $(CLOCK_BAD)/trunk.log 2>&1 || status=$$?; \
+	test $$status -ne 0 && grep -q "FAIL no non-default rule" $(CLOCK_BAD)/clock_trunks.txt
+	@echo "clock-checks-bad: the trunk report failed on the net without its rule, as it must"
+	status=0; $(CHECK_ENV) FLOW_RESULTS=$(CURDIR)/$(CLOCK_BAD) FLOW_ODB=bad_skew.odb SKEW_CORNER=slow \
+		$(OPENROAD) flow/venosa_nta/clock_skew.tcl > $(CLOCK_BAD)/skew.log 2>&1 || status=$$?; \
+	test $$status -ne 0 && grep -q "limit 0.6 ns: FAIL" $(CLOCK_BAD)/skew.log
+	@echo "clock-checks-bad: the skew check failed on the delayed register, as it must"
 
 # hand-off views of the routed block, one corner per session
 VIEW_DIR := build/views
@@ -227,6 +246,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) clock-checks RUN=main || $(call listed_miss,clock-checks) || status=1; \
+	$(MAKE) clock-checks-bad RUN=main || status=1; \
 	$(MAKE) scan-shift RUN=main || $(call listed_miss,scan-shift) || status=1; \
 	$(MAKE) scan-shift-bad RUN=main || status=1; \
 	$(MAKE) xcheck || status=1; \

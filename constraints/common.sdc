@@ -1,7 +1,10 @@
 # Constraints common to every mode
 
-# port drive and load
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# port drive and load; the hand-off timing views are written without the
+# driving cell, which would otherwise count into every arc of the view
+if {![info exists ::env(VIEW_CORNER)]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 

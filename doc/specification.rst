@@ -616,7 +616,12 @@ pin regions from them, so the floorplan script finds every object by name.
 
 With a margin of 5 µm on each side the die is 3,419.3 × 1,749.6 µm, an aspect
 ratio of 1.95. Each macro row is placed so that the macros' top edges lie
-0.8 µm above a multiple of 6.9 µm, where their top pins reach the routing grid.
+1.27 µm above a multiple of 6.9 µm, the global router's cell size from the
+die's origin. The SRAM's pins are 1.06 µm deep at its top and bottom edges, so
+both rows of pins then lie whole in one routing cell outside the macro's
+blocked cells. With 0.8 µm (runs ``r19`` to ``r24``) each top pin reached
+0.26 µm into a cell inside the macro, where no track is free, and counted as
+overflow.
 The macros are unrotated: the residual memories in orientation S (``R180``),
 so that their port 0 data faces up and their controls face the zoom lanes, the
 reference memories in FS (``MX``), the east FFT banks in N and the centre FFT

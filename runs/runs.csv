@@ -19,3 +19,5 @@ r20,2026-12-24,5d88df9+,clock tree,0.000,0.000,,,,496444,r19 with the synthesis 
 r21,2026-12-24,463246e,clock tree,-0.490,-4.0,0.050,9998,,496494,centre FFT banks mirrored (FN); engine column 440 um overflowed into channels; overflow after 3 router iterations
 r22,2026-12-24,463246e,global route,0.018,0.000,0.050,4494,,496494,columns 660/520 um; skew 0.361/0.223 ns (est.); full global route stopped after an hour removing trunk rules one net at a time
 r23,2026-12-24,463246e,clock tree,0.013,0.000,0.050,685,,496494,pass-through pins in a 200 um south channel and a 130 um middle-south channel; placer step bound 1.02 after a diverged first try; overflow after 3 router iterations
+r24,2026-12-24,075d3bd+,global route,0.006,,0.001,190,,,r23 clock tree; rules off for global routing; 15 iterations in 162 s; antenna repair stopped on overflow (GRT-0232)
+r25,2026-12-24,075d3bd+,global route,,,,192,,,r24 settings through a fresh tree with -apply_ndr none; stopped at global routing for r26

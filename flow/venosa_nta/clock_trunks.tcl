@@ -1,9 +1,10 @@
 # Clock trunk nets
 
 # Return the trunk nets of the clocks that enter at the given ports. The walk
-# starts at each port and passes through tree buffers and clock gates. A net
-# is a trunk when it drives at least one tree buffer, so the trunk runs from
-# the root to the last branch point. Nets that reach only registers, macros
+# starts at each port and passes through tree buffers, the balance's delay
+# cells and clock gates. A net is a trunk when it drives at least one tree
+# buffer or delay cell, so the trunk runs from the root to the last branch
+# point. Nets that reach only registers, macros
 # and clock gates are leaves.
 proc clock_trunk_nets {block ports} {
     set trunks {}
@@ -23,7 +24,9 @@ proc clock_trunk_nets {block ports} {
                 }
                 set instance [$iterm getInst]
                 set master [[$instance getMaster] getName]
-                if {[string match sky130_fd_sc_hd__clkbuf* $master]} {
+                if {[string match sky130_fd_sc_hd__clkbuf* $master]
+                        || [string match sky130_fd_sc_hd__clkdlybuf* $master]
+                        || [string match sky130_fd_sc_hd__clkinv* $master]} {
                     set drives_buffer 1
                 } elseif {![string match sky130_fd_sc_hd__*dlclkp* $master]} {
                     continue

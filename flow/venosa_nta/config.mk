@@ -87,7 +87,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # overshot by up to 3 ns, through chains of delay buffers. It is turned off,
 # and the branches are balanced after the tree by clock_balance.tcl.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_roots.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0 -no_insertion_delay
+# The builder's own rules (double spacing on every layer at the roots) are
+# left off: clock.tcl gives the trunks the grade's rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0 -no_insertion_delay -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -96,9 +98,19 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antenna repair with a margin, and the trunk rule, after global routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_trunks.tcl
+export SKIP_ANTENNA_REPAIR = 1
 # The first full pass routes with whatever global-route overflow is left, so
 # that detailed routing and sign-off measure it, and bounds the detailed
-# router's repair iterations to keep the run within a working day.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# router's repair iterations to keep the run within a working day. The
+# overflow stood still after ten iterations in run r23 (111, 106, 106 at 10,
+# 20 and 30).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION ?= 20
+# Antenna repair after detailed routing in route_antennas.tcl, in place of
+# the flow's own loop, which stops on any global-route overflow (GRT-0232).
+# Each round routes the design again; the margin repair after global routing
+# leaves few for it.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl

@@ -23,12 +23,17 @@ proc floorplan_setting {name} {
     return [string trim $value]
 }
 
-# Snap a macro so that its top edge lies 0.8 um above a multiple of 6.9 um,
-# the only offset at which the SRAM's top pins routed cleanly on this kit.
+# Snap a macro so that its top edge lies 1.27 um above a multiple of 6.9 um,
+# the global router's cell size from the die's origin. The SRAM's pins are
+# 1.06 um deep at its top and bottom edges, so both rows of pins then lie
+# whole in one routing cell, 0.21 um clear of its edges (the bottom edge is
+# 5.63 um above a multiple). With 0.8 um (runs r19 to r24) the top pins
+# reached 0.26 um into the cell below, inside the macro, where no track
+# is free, and each such pin counted as overflow.
 proc snap_macro_y {y} {
     set top [expr {$y + $::sram_height}]
-    set steps [expr {round(($top - 0.8) / 6.9)}]
-    return [format %.3f [expr {$steps * 6.9 + 0.8 - $::sram_height}]]
+    set steps [expr {round(($top - 1.27) / 6.9)}]
+    return [format %.3f [expr {$steps * 6.9 + 1.27 - $::sram_height}]]
 }
 
 proc snap_site_x {x} {

@@ -32,7 +32,20 @@ set report_path [file join $::env(FLOW_REPORTS) clock_trunks.txt]
 set report [open $report_path w]
 puts $report "# clock trunk segments of $odb: net, layer, width um, length um, from, to, verdict"
 
+# pin access margin, 2 um in database units
+set access_margin [expr {2 * $dbu}]
+proc in_boxes {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set segments 0
+set access_segments 0
 set failures 0
 set trunks [clock_trunk_nets $block {clk_core clk_demod hclk}]
 foreach net $trunks {
@@ -46,6 +59,17 @@ foreach net $trunks {
     if {[$net getNonDefaultRule] eq "NULL"} {
         puts $report "$name - - - - - FAIL no non-default rule"
         incr failures
+    }
+
+    # A cell's clock pin is on li1 or met1, so the trunk drops to it through a
+    # via stack with short met1 and met2 jogs. A lower-layer segment that lies
+    # within the access margin of one of the net's pins is reported as access;
+    # any other one fails.
+    set access_boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend access_boxes [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
+            [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
     }
 
     # Walk the wire: a path sets the layer, a rule its width, and each pair of
@@ -79,7 +103,12 @@ foreach net $trunks {
                 set layer_name [$layer getName]
                 set verdict ok
                 if {$layer_name ni $trunk_layers} {
-                    set verdict "FAIL off met3 and met4"
+                    if {[in_boxes $access_boxes $x0 $y0] && [in_boxes $access_boxes $x1 $y1]} {
+                        set verdict access
+                        incr access_segments
+                    } else {
+                        set verdict "FAIL off met3 and met4"
+                    }
                 } elseif {$width < [dict get $trunk_width $layer_name]} {
                     set verdict "FAIL below double width"
                 }
@@ -96,7 +125,7 @@ foreach net $trunks {
     }
 }
 close $report
-puts "trunk report: [llength $trunks] trunk nets, $segments segments, $failures failing, in $report_path"
+puts "trunk report: [llength $trunks] trunk nets, $segments segments ($access_segments pin access on met1 and met2), $failures failing, in $report_path"
 if {![llength $trunks] || !$segments} {
     error "trunk report: no trunk segment found"
 }

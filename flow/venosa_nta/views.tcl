@@ -17,6 +17,7 @@ read_liberty $kit_lib/$corner_lib
 read_liberty [file join $::env(PROJECT_ROOT) build flow grade sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
 read_db [file join $results 6_final.odb]
 set ::SIGNOFF_ROLE $corner
+# common.sdc leaves out the ports' driving cell while VIEW_CORNER is set.
 set ::clock_tree_built 1
 read_sdc [file join $::env(PROJECT_ROOT) constraints func.sdc]
 set_propagated_clock [all_clocks]

@@ -61,6 +61,7 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make synth`, `make place`, `make groute` | the physical flow, one folder per `RUN` under `build/flow` |
 | `make finish` | the flow to GDS: clock tree, routing, fill and the final report |
 | `make clock-checks` | the clock-trunk report (layer and width of every trunk segment) and the core clock skew at each corner, on the routed database |
+| `make clock-checks-bad` | the same checks on two bad copies of the routed database (a trunk net without its rule, a register behind four delay cells), which must fail |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift through every chain of a netlist, and its bad inputs |
 | `make signoff` | the whole flow from a clean run folder, `signoff run` in both modes at every corner, then the project's own checks |
 | `make cells` | the cell count at each lane count |
@@ -87,11 +88,13 @@ handled, and the second was fixed in the RTL.
 
 Open, each with its figure above or in `signoff/pending`:
 
-- Global routing still overflows: 685 after three router iterations, mostly
-  over the west and centre macros (run r23, the committed floorplan). At
-  r22's 4,500, the full routing step kept removing the clock trunks'
-  double-width rule one net at a time and starting its passes again, and was
-  stopped after an hour. Run r23 is routing at the time of this commit.
+- Global routing still overflows. The router's loop that took the clock
+  trunks' rule off one net at a time (runs r22, r23) is gone: the rules are
+  taken off for global routing and given back to the trunks for detailed
+  routing (run r24, 190 of overflow in 162 s). Half of that overflow lay at
+  the macros' top pins, which reached 0.26 um into blocked routing cells; the
+  macros now stand 0.47 um higher (run r26, routing at the time of this
+  commit). See `runs/r24_global_route_loop.rst`.
 - No detailed routing, GDS, clock-trunk report on a routed database, scan
   shift on the final netlist, hand-off views (`make views` has not run) or
   full sign-off run exists yet.
