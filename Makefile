@@ -49,7 +49,7 @@ GROUTE_ODB ?= 3_place.odb
 listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed as open in signoff/pending"; }
 BAD_CASES := tests/cases/floorplan_wrong_layer.mk tests/cases/floorplan_flipped_macro.tcl
 
-.PHONY: snapshot grade synth floorplan place groute ci-flow cts route finish clock-checks clock-checks-bad views floorplan-check floorplan-check-bad clean-run
+.PHONY: snapshot grade synth floorplan place groute ci-flow cts route finish eco clock-checks clock-checks-bad views floorplan-check floorplan-check-bad clean-run
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -101,16 +101,30 @@ route: grade
 finish: grade
 	$(ORFS) finish
 
+# ECO on a routed run: RUN becomes a copy of ECO_FROM, flow/venosa_nta/eco.tcl
+# edits its filled database, and the flow's final report and GDS run again.
+ECO_FROM ?= main
+eco: grade
+	rm -rf $(RUN_DIR)
+	cp -a $(FLOW_BUILD)/$(ECO_FROM)/. $(RUN_DIR)/
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds $(LOGS)/6_report.log
+	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	$(ORFS) do-6_report do-gds
+
 # Trunk layers and widths, and core clock skew at each corner, on the
 # routed database.
 clock-checks:
-	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/trunk_report.tcl 2>&1 | tee $(LOGS)/trunk_report.log
+	status=0; \
+	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/trunk_report.tcl 2>&1 | tee $(LOGS)/trunk_report.log || status=1; \
 	for corner in slow fast; do \
-		$(CHECK_ENV) SKEW_CORNER=$$corner $(OPENROAD) flow/venosa_nta/clock_skew.tcl 2>&1 | tee $(LOGS)/clock_skew_$$corner.log; \
-	done
+		$(CHECK_ENV) SKEW_CORNER=$$corner $(OPENROAD) flow/venosa_nta/clock_skew.tcl 2>&1 | tee $(LOGS)/clock_skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
-# Bad inputs: the routed database with the rule off one trunk net, and with
-# one register clocked through four delay cells. Each check must fail.
+# Bad inputs: the routed database with the rule off one trunk net, which the
+# trunk report must name, and with one register clocked through four delay
+# cells, which the skew check must fail at the fast corner, where the routed
+# design passes (run r27).
 CLOCK_BAD := build/checks/clock_bad
 clock-checks-bad:
 	rm -rf $(CLOCK_BAD); mkdir -p $(CLOCK_BAD)
@@ -121,9 +135,10 @@ clock-checks-bad:
 	done
 	status=0; $(CHECK_ENV) FLOW_RESULTS=$(CURDIR)/$(CLOCK_BAD) FLOW_REPORTS=$(CURDIR)/$(CLOCK_BAD) FLOW_ODB=bad_rule.odb \
 		$(OPENROAD) flow/venosa_nta/trunk_report.tcl > $(CLOCK_BAD)/trunk.log 2>&1 || status=$$?; \
-	test $$status -ne 0 && grep -q "FAIL no non-default rule" $(CLOCK_BAD)/clock_trunks.txt
+	net=$$(sed -n 's/^bad db: rule taken off //p' $(CLOCK_BAD)/make_rule.log); \
+	test $$status -ne 0 && test -n "$$net" && grep -qF "$$net - - - - - FAIL no non-default rule" $(CLOCK_BAD)/clock_trunks.txt
 	@echo "clock-checks-bad: the trunk report failed on the net without its rule, as it must"
-	status=0; $(CHECK_ENV) FLOW_RESULTS=$(CURDIR)/$(CLOCK_BAD) FLOW_ODB=bad_skew.odb SKEW_CORNER=slow \
+	status=0; $(CHECK_ENV) FLOW_RESULTS=$(CURDIR)/$(CLOCK_BAD) FLOW_ODB=bad_skew.odb SKEW_CORNER=fast \
 		$(OPENROAD) flow/venosa_nta/clock_skew.tcl > $(CLOCK_BAD)/skew.log 2>&1 || status=$$?; \
 	test $$status -ne 0 && grep -q "limit 0.6 ns: FAIL" $(CLOCK_BAD)/skew.log
 	@echo "clock-checks-bad: the skew check failed on the delayed register, as it must"

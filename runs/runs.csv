@@ -21,3 +21,5 @@ r22,2026-12-24,463246e,global route,0.018,0.000,0.050,4494,,496494,columns 660/5
 r23,2026-12-24,463246e,clock tree,0.013,0.000,0.050,685,,496494,pass-through pins in a 200 um south channel and a 130 um middle-south channel; placer step bound 1.02 after a diverged first try; overflow after 3 router iterations
 r24,2026-12-24,075d3bd+,global route,0.006,,0.001,190,,,r23 clock tree; rules off for global routing; 15 iterations in 162 s; antenna repair stopped on overflow (GRT-0232)
 r25,2026-12-24,075d3bd+,global route,,,,192,,,r24 settings through a fresh tree with -apply_ndr none; stopped at global routing for r26
+r26,2026-12-24,00d316f+,route,0.001,,0.050,132,0,,r23 synthesis; macros 0.47 um higher; global route 180 s; detailed route 0 violations in 36 min; antennas clean after two rounds; flow's figures at global route
+r27,2026-12-24,00d316f+,sign-off,0.088,,-0.069,132,0,749187,r26 through the ECO stage (three cells renamed); sign-off FAIL (rtl crossings slack clocks electrical goals); skew 1.314 ns ss; DRC and LVS pass

@@ -19,8 +19,10 @@ foreach port {clk_core clk_demod hclk} {
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
 
-    # move every load of the port to the buffer's output
-    set buffer [odb::dbInst_create $block $root_master ${port}_root]
+    # Move every load of the port to the buffer's output. The buffer is named
+    # apart from its net: a netlist cannot hold a cell and a wire of one name
+    # (run r26).
+    set buffer [odb::dbInst_create $block $root_master ${port}_root_buffer]
     set root_net [odb::dbNet_create $block ${port}_root]
     $root_net setSigType CLOCK
     foreach iterm [$port_net getITerms] {
@@ -31,7 +33,7 @@ foreach port {clk_core clk_demod hclk} {
     [$buffer findITerm X] connect $root_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "clock roots: ${port}_root at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+    puts "clock roots: ${port}_root_buffer at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 global_connect
 detailed_placement

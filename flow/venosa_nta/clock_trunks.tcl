@@ -1,11 +1,21 @@
 # Clock trunk nets
 
 # Return the trunk nets of the clocks that enter at the given ports. The walk
-# starts at each port and passes through tree buffers, the balance's delay
-# cells and clock gates. A net is a trunk when it drives at least one tree
-# buffer or delay cell, so the trunk runs from the root to the last branch
-# point. Nets that reach only registers, macros
-# and clock gates are leaves.
+# starts at each port and passes through the tree's cells: buffers, the
+# balance's delay cells, inverters and clock gates. A net of the tree is a
+# trunk when all its loads are tree cells, so the trunk runs from the root to
+# the last branch point. Nets that drive a register, a latch or a macro clock
+# pin are leaves.
+proc clock_tree_cell {master} {
+    foreach pattern {sky130_fd_sc_hd__clkbuf* sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__clkinv*
+            sky130_fd_sc_hd__*dlclkp*} {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc clock_trunk_nets {block ports} {
     set trunks {}
     foreach port $ports {
@@ -17,18 +27,14 @@ proc clock_trunk_nets {block ports} {
         while {[llength $pending]} {
             set net [lindex $pending 0]
             set pending [lrange $pending 1 end]
-            set drives_buffer 0
+            set drives_sink 0
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
                     continue
                 }
                 set instance [$iterm getInst]
-                set master [[$instance getMaster] getName]
-                if {[string match sky130_fd_sc_hd__clkbuf* $master]
-                        || [string match sky130_fd_sc_hd__clkdlybuf* $master]
-                        || [string match sky130_fd_sc_hd__clkinv* $master]} {
-                    set drives_buffer 1
-                } elseif {![string match sky130_fd_sc_hd__*dlclkp* $master]} {
+                if {![clock_tree_cell [[$instance getMaster] getName]]} {
+                    set drives_sink 1
                     continue
                 }
                 foreach output [$instance getITerms] {
@@ -37,7 +43,7 @@ proc clock_trunk_nets {block ports} {
                     }
                 }
             }
-            if {$drives_buffer} {
+            if {!$drives_sink} {
                 lappend trunks $net
             }
         }

@@ -2,9 +2,10 @@
 
 Usage: layout_picture.py LAYOUT.gds LAYERS.lyp OUT.png [WIDTH]
 
-Draws the whole die with the kit's layer colours, cells shown down to their
-outlines only, so that the macros, the logic columns, the routing density and
-the clock trunks show at a glance.
+Draws the whole die with the kit's layer colours, with only the routing
+layers met1 to met4 and the cell boundaries shown, so that the macros, the
+logic columns and the routing density show at a glance. Fill and the met5
+straps are hidden.
 """
 import sys
 
@@ -19,6 +20,13 @@ def main():
     view.load_layout(gds, True)
     view.load_layer_props(lyp)
     view.max_hier()
+    shown = {(68, 20), (69, 20), (70, 20), (71, 20), (235, 4)}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current()
+        props.visible = (props.source_layer, props.source_datatype) in shown
+        view.set_layer_properties(layer, props)
+        layer.next()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")

@@ -61,13 +61,19 @@ foreach net $trunks {
         incr failures
     }
 
-    # A cell's clock pin is on li1 or met1, so the trunk drops to it through a
-    # via stack with short met1 and met2 jogs. A lower-layer segment that lies
+    # A cell's clock pin is on li1 or met1 and a port's on met2 or met3, so
+    # the trunk drops to it through a via stack with short met1 and met2 jogs. A lower-layer segment that lies
     # within the access margin of one of the net's pins is reported as access;
     # any other one fails.
     set access_boxes {}
+    set pin_boxes {}
     foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
+        lappend pin_boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pin_boxes [$bterm getBBox]
+    }
+    foreach box $pin_boxes {
         lappend access_boxes [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
             [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
     }
@@ -112,7 +118,7 @@ foreach net $trunks {
                 } elseif {$width < [dict get $trunk_width $layer_name]} {
                     set verdict "FAIL below double width"
                 }
-                if {$verdict ne "ok"} {
+                if {[string match FAIL* $verdict]} {
                     incr failures
                 }
                 incr segments

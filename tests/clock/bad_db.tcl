@@ -18,7 +18,7 @@ switch -- $::env(BAD_CASE) {
         puts "bad db: rule taken off [$net getName]"
     }
     skew {
-        # the first flip-flop clock pin on a clk_core leaf net
+        # the first flip-flop on a leaf net of the core clock's tree
         set target NULL
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
@@ -27,7 +27,7 @@ switch -- $::env(BAD_CASE) {
             }
             set clock_pin [$inst findITerm CLK]
             if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
-                    && [string match clknet_* [[$clock_pin getNet] getName]]} {
+                    && [string match clknet_*clk_core_root [[$clock_pin getNet] getName]]} {
                 set target $clock_pin
                 break
             }

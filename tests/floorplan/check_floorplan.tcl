@@ -277,7 +277,16 @@ if {[llength $scan_chains] / 2 != 8 || [lsort -stride 2 $planned] ne [lsort -str
 }
 
 # Follow each chain from scan_in through the scan inputs to scan_out, across
-# the buffers that repair added on the way.
+# the buffers and hold delay cells that repair added on the way.
+proc repair_buffer {master} {
+    foreach pattern {*__buf_* *__dlygate* *__dlymetal* *__clkbuf_* *__clkdlybuf*} {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc scan_successors {net} {
     set flops {}
     set ports {}
@@ -298,7 +307,7 @@ proc scan_successors {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend flops $instance
-            } elseif {$pin eq "A" && [string match *__buf_* [[$instance getMaster] getName]]} {
+            } elseif {$pin eq "A" && [repair_buffer [[$instance getMaster] getName]]} {
                 lappend queue [[$instance findITerm X] getNet]
             }
         }

@@ -9,15 +9,21 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![Routing demand at global route after three router iterations, run r23](runs/r23_demand.png)
+![Routed layout, met1 to met4, run r27](runs/r27_layout.png)
 
-The block is not signed off. The full RTL passes its bench, mutants and
-coverage in CI. The design is placed on the designed floorplan, with each unit
-started in its own logic column, and after the clock tree and repair it meets
-setup and hold within a few tens of picoseconds at placement parasitics, with
-the core clock's skew within its limit (estimate). Global routing still
-overflows (685 after three router iterations, run r23), so there is no
-detailed routing, GDS or full sign-off run yet.
+The block is not signed off. It has been taken to GDS at full size (run r27)
+and the whole sign-off has run on it in both modes at every corner: 23 checks
+pass, among them DRC, LVS, routing, antennas, the power grid, IR drop,
+gate-level simulation on the final netlist and equivalence with the
+synthesised netlist. Setup is met at every corner. What is open is listed in
+`signoff/pending` and below: hold on 4 endpoints (-0.069 ns at most), slew and
+capacitance on the reset inputs, clock gates' outputs and SRAM outputs, the
+core clock's skew and transition at the slow and typical corners, clock-trunk
+segments on met1 and met2, the cell count and the utilization.
+
+RTL freeze: the RTL is frozen at commit 463246e. The first full pass called
+for no RTL change (setup is met and the open items are physical); a later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -30,22 +36,35 @@ detailed routing, GDS or full sign-off run yet.
 | bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 34.4 s (45 to 50 s on a loaded machine) | sign-off `bench`, commit 463246e |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` in CI, commit 463246e |
 | coverage | 90% of lines and branches | pass (99.8% and 99.7% at 2b890b3) | sign-off `coverage` in CI, commit 153ac62 |
-| core clock setup, ss with derates | WNS at least −0.63 ns | −4.161 ns placed before repair; −0.01 ns after the tree and repair | run r22 |
-| hold, ff | WNS at least 0 | −0.04 ns after the tree and repair | run r22 |
-| demodulator and bus clocks, placed | WNS at least 0 | +6.121 ns, +6.335 ns | run r22 |
-| global-route overflow | 0 | 685 after three router iterations (miss); 4,908 in r22 | run r23 |
-| starting utilization | 45% | 15.2% (miss) | floorplan check, run r23 |
+| core clock setup, ss with derates | WNS at least −0.63 ns | +0.088 ns, every clock and mode at ss; +2.979 ns at tt, +3.954 ns at ff | sign-off `slack`, run r27 |
+| hold, every corner | WNS at least 0 | −0.069 ns at ff, −0.058 ns at tt on 4 endpoints (miss); +0.047 ns at ss | sign-off `slack`, run r27 |
+| transition and capacitance | Liberty's and the grade's limits | 672 pins over 0.75 ns at ss, 34 SRAM outputs over their capacitance (miss) | sign-off `electrical`, run r27 |
+| clock transition | 150 ps at tt | 241.6 ps at 16 of 8,083 clock pins (miss) | sign-off `clocks`, run r27 |
+| global-route overflow | 0 | 132 after 15 iterations, carried to detailed routing (miss) | run r26 |
+| detailed routing | no violation | 0 router violations; sign-off `routing` pass | runs r26, r27 |
+| antennas | none | none after two repair rounds; sign-off `antenna` pass | runs r26, r27 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run r27 |
+| static IR drop | 3% per rail at 6 mW per SRAM | 0.04% VDD, 0.05% VSS (fed over the met5 pins) | sign-off `ir`, run r27 |
+| starting utilization | 45% | 15.2% (miss) | floorplan check, runs r23 and r27 |
 | aspect ratio | about 2 | 1.95 (3,419.3 × 1,749.6 µm) | `doc/specification.rst` |
-| core clock skew | 0.6 ns | 0.361 ns slow, 0.223 ns fast after the tree, estimate | run r22 |
-| scan chains | eight, each in one domain | eight, shift check passes on a placed netlist | run r9 |
+| core clock skew | 0.6 ns | 1.314 ns at ss (miss), 0.501 ns at ff, routed parasitics | `make clock-checks`, run r27 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 1,376 segments (5,160 of 59,900 um) on met1 or met2 beyond pin access, 7 nets without the rule (miss) | `make clock-checks`, run r27 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run r27 |
 | reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
 The bench, mutant and coverage figures come from the CI run of commit
 153ac62, the flow figures from the runs named, each recorded in `runs/` with
-its commit. Runs r21 and r22 use the RTL of commit 463246e; r22 is at the
-committed settings. Timing after the tree uses placement parasitics with
-propagated clocks, at both corners.
+its commit; runs r21 to r27 use the RTL of commit 463246e. The sign-off
+figures come from `signoff run signoff/venosa_nta.toml --record` on run r27
+(`runs/signoff.csv`, written by that command; verdict FAIL with rtl,
+crossings, slack, clocks, electrical and goals failing). Two of those were
+configuration faults, mended after the run and passed by `signoff run --only
+design,rtl,crossings` on the same layout: `design.json` called `hresetn`
+synchronous, and the clock-domain crossings had no `[[crossing]]` entries.
+Sign-off also measured 161.7 mW on the workload, 0.052% IR drop, 1.262 ns of
+core clock skew by its own measure and 8.47 ns of clock latency. The full run
+has not been repeated since those two changes.
 
 ## Using the repository
 
@@ -61,6 +80,7 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make synth`, `make place`, `make groute` | the physical flow, one folder per `RUN` under `build/flow` |
 | `make finish` | the flow to GDS: clock tree, routing, fill and the final report |
 | `make clock-checks` | the clock-trunk report (layer and width of every trunk segment) and the core clock skew at each corner, on the routed database |
+| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage: a copy of a routed run, `flow/venosa_nta/eco.tcl` on its filled database, then the flow's final report and GDS |
 | `make clock-checks-bad` | the same checks on two bad copies of the routed database (a trunk net without its rule, a register behind four delay cells), which must fail |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift through every chain of a netlist, and its bad inputs |
 | `make signoff` | the whole flow from a clean run folder, `signoff run` in both modes at every corner, then the project's own checks |
@@ -77,38 +97,43 @@ Run records are in `runs/`, and every open item is in `signoff/pending`.
 ## Status
 
 Closed: the specification and floorplan, the bit-exact model and its cases,
-the full RTL, the bench with ten runs, mutants and coverage in CI, the
-four-state reset check, the reset-crossing and zoom-lane checks, the
-constraints by mode, the grade script, the flow through the clock tree with
-the floorplan and scan checks, the core clock's branch balancing, and the
-scripts for the clock trunks, the skew, the scan shift and the hand-off views.
-The three cases of the second plan review (rows S1 to S3 in
-`doc/design_review.rst`) have their tests: the first and third were already
-handled, and the second was fixed in the RTL.
+the full RTL (frozen at 463246e), the bench with ten runs, mutants and
+coverage in CI, the four-state reset check, the reset-crossing and zoom-lane
+checks, the constraints by mode, the grade script, scan insertion with eight
+chains (the shift simulation passes on the final netlist), the flow to GDS
+with global routing that ends (`runs/r24_global_route_loop.rst`), detailed
+routing and antenna repair without violation, the scripted ECO stage, the
+hand-off views (`make views`, run r27) and the first full sign-off run
+(`runs/r26_first_full_pass.rst`).
 
 Open, each with its figure above or in `signoff/pending`:
 
-- Global routing still overflows. The router's loop that took the clock
-  trunks' rule off one net at a time (runs r22, r23) is gone: the rules are
-  taken off for global routing and given back to the trunks for detailed
-  routing (run r24, 190 of overflow in 162 s). Half of that overflow lay at
-  the macros' top pins, which reached 0.26 um into blocked routing cells; the
-  macros now stand 0.47 um higher (run r26, routing at the time of this
-  commit). See `runs/r24_global_route_loop.rst`.
-- No detailed routing, GDS, clock-trunk report on a routed database, scan
-  shift on the final netlist, hand-off views (`make views` has not run) or
-  full sign-off run exists yet.
+- Hold misses on 4 endpoints (-0.069 ns at ff), 672 pins over the transition
+  limit at ss and 34 SRAM outputs over their capacitance limit. The next step
+  is repair_design and hold repair on the routed database as an ECO round.
+- The core clock's skew is 1.314 ns at ss (0.501 ns at ff) after routing,
+  against 0.36 ns estimated at placement; the clock transition is 241.6 ps at
+  16 pins. The next step is a second balance on the routed database.
+- 1,376 clock-trunk segments (5,160 of 59,900 um) run on met1 or met2 more
+  than 2 um from a pin, and 7 trunk nets lack the double-width rule: the
+  detailed router leaves the clock nets' met3 and met4 guides near pins, and
+  the rule was given with an earlier trunk definition.
+- Global routing leaves 132 of overflow, carried to detailed routing, which
+  ends clean: at the macros' top pins and in the 60 um north channel.
+- The locked aspect-ratio goal names figures that sign-off does not measure
+  (listed in `signoff/pending`; the die is 1.95).
 - The cell count is 68,206 against about 38,000. The full-precision complex
   multipliers, the peak search's power units and the mapping's fast adders
   are larger than planned.
 - Starting utilization is 15.2% against 45%. The macros take half of the core,
   and the columns and channels are sized by the placer's convergence and by
   routing (runs r7 to r9, r19 to r23).
-- Before timing repair, placed setup misses by 4.161 ns on the butterflies'
-  mode select, a net of about 150 loads spread between four banks; repair
-  after the tree mends it (run r22).
 - The global placer, started from the column seeds, diverged once with
-  taller channels (run r23, first try) and converged with a smaller step
-  bound (1,353 iterations); nothing yet checks a placement for divergence.
-- The clock balance adds about 1,000 delay cells, and the core clock's
-  insertion delay is about 9 ns at the slow corner.
+  taller channels (run r23, first try); nothing yet checks a placement for
+  divergence.
+- The clock balance adds about 850 delay cells, and the core clock's
+  insertion delay is about 8.5 ns at the slow corner.
+- Six mutants survive the bench (26 of 30 and 18 of 20 caught, above the
+  bars); the sign-off run names them.
+- `make signoff` from a clean checkout has not been run as one command: run
+  r26 started from r23's synthesis, the same netlist, and r27 is its ECO.
