@@ -102,13 +102,15 @@ finish: grade
 	$(ORFS) finish
 
 # ECO on a routed run: RUN becomes a copy of ECO_FROM, flow/venosa_nta/eco.tcl
-# edits its filled database, and the flow's final report and GDS run again.
+# edits its filled database with the run's extracted parasitics, and the
+# flow's final report and GDS run again.
 ECO_FROM ?= main
 eco: grade
 	rm -rf $(RUN_DIR)
 	cp -a $(FLOW_BUILD)/$(ECO_FROM)/. $(RUN_DIR)/
+	mv $(RESULTS)/6_final.spef $(RESULTS)/eco_input.spef
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds $(LOGS)/6_report.log
-	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	ECO_SPEF=$(CURDIR)/$(RESULTS)/eco_input.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/venosa_nta/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) do-6_report do-gds
 
 # Trunk layers and widths, and core clock skew at each corner, on the
@@ -255,8 +257,9 @@ early: ci-flow
 # check runs even when an earlier one fails, and the target fails at the end
 # if any failed and is not listed in signoff/pending.
 signoff:
-	rm -rf $(FLOW_BUILD)/main
-	$(MAKE) finish RUN=main
+	rm -rf $(FLOW_BUILD)/routed $(FLOW_BUILD)/main
+	$(MAKE) finish RUN=routed
+	$(MAKE) eco RUN=main ECO_FROM=routed
 	$(MAKE) views RUN=main
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \

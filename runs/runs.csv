@@ -23,3 +23,4 @@ r24,2026-12-24,075d3bd+,global route,0.006,,0.001,190,,,r23 clock tree; rules of
 r25,2026-12-24,075d3bd+,global route,,,,192,,,r24 settings through a fresh tree with -apply_ndr none; stopped at global routing for r26
 r26,2026-12-24,00d316f+,route,0.001,,0.050,132,0,,r23 synthesis; macros 0.47 um higher; global route 180 s; detailed route 0 violations in 36 min; antennas clean after two rounds; flow's figures at global route
 r27,2026-12-24,00d316f+,sign-off,0.088,,-0.069,132,0,749187,r26 through the ECO stage (three cells renamed); sign-off FAIL (rtl crossings slack clocks electrical goals); skew 1.314 ns ss; DRC and LVS pass
+r28,2026-12-24,3453a7f+,eco route,0.061,,0.050,,,,r27 through the first repair ECO; final report stopped on the SPEF (clk_demod port net open after the trunks were routed again); discarded (runs/r28_eco_open_trunk.rst)

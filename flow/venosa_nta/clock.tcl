@@ -3,6 +3,7 @@
 # Balance the core clock's branches.
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
+balance_tree 0.12 3 {*}$::balance_cells
 
 # Give every trunk net the grade's double-width rule.
 source [file join [file dirname [info script]] clock_trunks.tcl]

@@ -126,9 +126,14 @@ proc measured_delay {master} {
 
 # Put a delay cell in front of a node, on its own new net.
 proc insert_delay {node master serial} {
-    global block
+    global block balance_serial
     set net [$node getNet]
     set instance [$node getInst]
+
+    # skip the names that an earlier balance gave
+    while {[$block findInst "clock_balance_$serial"] ne "NULL"} {
+        set serial [incr balance_serial]
+    }
     set name "clock_balance_$serial"
     set cell [odb::dbInst_create $block $master $name]
     set new_net [odb::dbNet_create $block "${name}_net"]
@@ -240,4 +245,3 @@ proc balance_tree {threshold rounds coarse_cell fine_cell} {
 }
 
 set ::balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2}
-balance_tree 0.12 3 {*}$::balance_cells

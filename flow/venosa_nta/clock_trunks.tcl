@@ -5,7 +5,7 @@
 # balance's delay cells, inverters and clock gates. A net of the tree is a
 # trunk when all its loads are tree cells, so the trunk runs from the root to
 # the last branch point. Nets that drive a register, a latch or a macro clock
-# pin are leaves.
+# pin are leaves. Antenna diodes are neither.
 proc clock_tree_cell {master} {
     foreach pattern {sky130_fd_sc_hd__clkbuf* sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__clkinv*
             sky130_fd_sc_hd__*dlclkp*} {
@@ -33,6 +33,9 @@ proc clock_trunk_nets {block ports} {
                     continue
                 }
                 set instance [$iterm getInst]
+                if {[string match sky130_fd_sc_hd__diode* [[$instance getMaster] getName]]} {
+                    continue
+                }
                 if {![clock_tree_cell [[$instance getMaster] getName]]} {
                     set drives_sink 1
                     continue

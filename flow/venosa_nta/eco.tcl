@@ -1,17 +1,13 @@
 # ECO on the routed database
-#
-# Reads the filled database of a routed run (6_1_fill.odb in FLOW_RESULTS),
-# applies the fixes below and writes it back, so that the flow's final report
-# and GDS steps can run again on it. Each fix prints what it changed.
-#
-# Names: a cell that bears the name of a net cannot stand in a Verilog
-# netlist (run r26: the clock root buffers were named after their nets). Such
-# cells are renamed with a _buffer suffix; the layout does not change.
 
-set results $::env(FLOW_RESULTS)
-read_db [file join $results 6_1_fill.odb]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source [file join [file dirname [info script]] clock_trunks.tcl]
 set block [ord::get_db_block]
 
+# A cell that bears the name of a net cannot stand in a Verilog netlist (run
+# r26: the clock root buffers were named after their nets), so such cells get
+# a _buffer suffix. The layout does not change.
 set renamed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -27,4 +23,173 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed cells renamed"
 
-write_db [file join $results 6_1_fill.odb]
+# routed parasitics of the run, at both corners
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+
+proc eco_summary {label} {
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+        set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+        puts [format "eco: %s: %s setup %.3f ns, hold %.3f ns" $label $corner [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+    }
+    puts "eco: $label: [sta::max_slew_violation_count] transition, [sta::max_capacitance_violation_count] capacitance violations"
+}
+eco_summary before
+
+# Cells that exist now keep their place; new and resized ones are legalized
+# among them after the edits.
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Global routing settings as in the flow, but every net keeps its
+# non-default rule: taking the trunks' rule off and back on made the router
+# route them all again, and the ECO route of run r28 left the clk_demod port
+# net open.
+remove_fillers
+source [file join [file dirname [info script]] route_settings.tcl]
+global_route -start_incremental
+
+# Each clock gate drives the root buffer of its branch, which the tree
+# builder places among the branch's registers, up to 450 um away (run r27:
+# 2.18 ns at ss behind a sdlclkp_1). Gates with a slow output get the
+# strongest size.
+set gate_cell [lindex [get_lib_cells */sky130_fd_sc_hd__sdlclkp_4] 0]
+set resized_gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sky130_fd_sc_hd__sdlclkp_* $master] || $master eq "sky130_fd_sc_hd__sdlclkp_4"} {
+        continue
+    }
+    set output [sta::find_pin "[$inst getName]/GCLK"]
+    if {$output eq "NULL"} {
+        error "eco: no GCLK pin on [$inst getName]"
+    }
+    set slew [get_property $output slew_max]
+    if {$slew > 0.3} {
+        replace_cell [$inst getName] $gate_cell
+        puts [format "eco: clock gate %s %s to sdlclkp_4, output %.2f ns" [$inst getName] $master $slew]
+        incr resized_gates
+    }
+}
+puts "eco: $resized_gates clock gates resized"
+
+# test_mode holds the reset synchronizers' bypass. It is under case analysis
+# in every mode, so the flow never buffered it (run r27: 4.57 ns at its port,
+# 0.6 pF of wire). Buffer it at the port and let repair_design repeat it.
+set port_box [[$block findBTerm test_mode] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set port_y [expr {[$port_box yMax] / double([$block getDbUnitsPerMicron]) + 10.0}]
+insert_buffer -net test_mode -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] -location [list $port_x $port_y] \
+    -buffer_name test_mode_input_buffer -net_name test_mode_buffered
+
+# transition and capacitance, then hold, with test_mode free while its net is
+# repaired
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
+eco_summary repaired
+
+# The tree was balanced at placement parasitics, and the routed core clock
+# arrives over 1.3 ns at ss (run r27, 0.6 ns allowed). Balance it again on
+# the extracted parasitics, which the timer keeps: only the delay cells'
+# new nets go without them.
+source [file join [file dirname [info script]] clock_balance.tcl]
+proc refresh_timing {} {
+    sta::find_timing_cmd 0
+}
+balance_tree 0.1 2 {*}$::balance_cells
+eco_summary balanced
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_summary edited
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+
+# Legalize only what changed: every other placed cell is locked meanwhile,
+# except the tie cells, which may have to move for their padding.
+set changed_insts {}
+set locked_insts {}
+set locations [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set locations $name [$inst getLocation]
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked_insts $inst
+        }
+    }
+}
+puts "eco: [llength $changed_insts] cells new or resized"
+detailed_placement
+foreach inst $locked_insts {
+    $inst setPlacementStatus PLACED
+}
+set moved 0
+dict for {name location} $locations {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne $location} {
+        lappend changed_insts $inst
+        incr moved
+    }
+}
+puts "eco: $moved tie cells moved"
+check_placement -verbose
+
+# route the nets whose pins changed or moved
+set changed_nets [dict create]
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $changed_nets] nets to route again"
+
+# trunks routed without the double-width rule get it and are routed again
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set ruled_trunks 0
+foreach net [clock_trunk_nets $block {clk_core clk_demod hclk}] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        $net setNonDefaultRule $trunk_rule
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr ruled_trunks
+    }
+}
+puts "eco: $ruled_trunks trunk nets given the double-width rule"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$::all_args
+
+# antennas, at most two rounds
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+    incr rounds
+    puts "eco: antenna round $rounds"
+    repair_antennas -allow_congestion
+    detailed_route {*}$::all_args
+}
+puts "eco: [check_antennas] nets break the antenna rule after $rounds rounds"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -80,10 +80,10 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make synth`, `make place`, `make groute` | the physical flow, one folder per `RUN` under `build/flow` |
 | `make finish` | the flow to GDS: clock tree, routing, fill and the final report |
 | `make clock-checks` | the clock-trunk report (layer and width of every trunk segment) and the core clock skew at each corner, on the routed database |
-| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage: a copy of a routed run, `flow/venosa_nta/eco.tcl` on its filled database, then the flow's final report and GDS |
+| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage on a copy of a routed run: with the run's extracted parasitics, `flow/venosa_nta/eco.tcl` resizes slow clock gates, buffers `test_mode`, repairs transition and capacitance, balances the core clock again and repairs setup and hold, then routes the changed nets, repairs antennas and refills; the flow's final report and GDS follow |
 | `make clock-checks-bad` | the same checks on two bad copies of the routed database (a trunk net without its rule, a register behind four delay cells), which must fail |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift through every chain of a netlist, and its bad inputs |
-| `make signoff` | the whole flow from a clean run folder, `signoff run` in both modes at every corner, then the project's own checks |
+| `make signoff` | the whole flow from a clean run folder (`build/flow/routed`), the ECO stage on it (`build/flow/main`), `signoff run` in both modes at every corner, then the project's own checks |
 | `make cells` | the cell count at each lane count |
 | `make reset-crossing`, `make reset-crossing-bad` | the check that the core-in-reset status reaches the bus logic only through two `hclk` stages, and a top without them, which must fail |
 | `make zoom-lane`, `make zoom-lane-bad` | the zoom lane's 44-bit sums above 2^39 at unit level, and a 40-bit copy, which must fail |
