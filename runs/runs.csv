@@ -24,3 +24,7 @@ r25,2026-12-24,075d3bd+,global route,,,,192,,,r24 settings through a fresh tree 
 r26,2026-12-24,00d316f+,route,0.001,,0.050,132,0,,r23 synthesis; macros 0.47 um higher; global route 180 s; detailed route 0 violations in 36 min; antennas clean after two rounds; flow's figures at global route
 r27,2026-12-24,00d316f+,sign-off,0.088,,-0.069,132,0,749187,r26 through the ECO stage (three cells renamed); sign-off FAIL (rtl crossings slack clocks electrical goals); skew 1.314 ns ss; DRC and LVS pass
 r28,2026-12-24,3453a7f+,eco route,0.061,,0.050,,,,r27 through the first repair ECO; final report stopped on the SPEF (clk_demod port net open after the trunks were routed again); discarded (runs/r28_eco_open_trunk.rst)
+m1,2026-12-24,3453a7f,sign-off,0.152,,-0.088,,0,748689,make signoff from a clean checkout on 8 threads in 3 h 28 min; sign-off FAIL (mutants antenna record; open slack clocks electrical goals); skew 1.376 ns ss and 0.604 ns ff
+r29,2026-12-24,8c9f4ad+,detailed route,,,,,,,r27 through the ECO without the second balance; stopped in detailed routing for r30
+r30,2026-12-24,8c9f4ad+,eco route,0.16,,0.050,,0,,m1 through the ECO with the second balance (157 delay cells 475 hold buffers); final report stopped (clk_demod open); skew 0.828 ns ss 0.334 ns ff with the open net left out; hold from the ECO's estimate
+r31,2026-12-25,8c9f4ad+,eco route,,,,,0,,r30 with untouched trunks held without their rule in detailed routing; clk_demod open again

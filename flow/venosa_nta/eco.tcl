@@ -79,11 +79,22 @@ puts "eco: $resized_gates clock gates resized"
 # test_mode holds the reset synchronizers' bypass. It is under case analysis
 # in every mode, so the flow never buffered it (run r27: 4.57 ns at its port,
 # 0.6 pF of wire). Buffer it at the port and let repair_design repeat it.
-set port_box [[$block findBTerm test_mode] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-set port_y [expr {[$port_box yMax] / double([$block getDbUnitsPerMicron]) + 10.0}]
-insert_buffer -net test_mode -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] -location [list $port_x $port_y] \
-    -buffer_name test_mode_input_buffer -net_name test_mode_buffered
+# A second round on an ECO's output finds the buffer there already.
+set test_buffered 0
+foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+    if {[string match test_mode_input_buffer* [[$iterm getInst] getName]]} {
+        set test_buffered 1
+    }
+}
+if {$test_buffered} {
+    puts "eco: test_mode already buffered"
+} else {
+    set port_box [[$block findBTerm test_mode] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set port_y [expr {[$port_box yMax] / double([$block getDbUnitsPerMicron]) + 10.0}]
+    insert_buffer -net test_mode -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] -location [list $port_x $port_y] \
+        -buffer_name test_mode_input_buffer -net_name test_mode_buffered
+}
 
 # transition and capacitance, then hold, with test_mode free while its net is
 # repaired
@@ -175,12 +186,26 @@ foreach net [clock_trunk_nets $block {clk_core clk_demod hclk}] {
 puts "eco: $ruled_trunks trunk nets given the double-width rule"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Started on a routed database in a new session, the detailed router reads
+# the trunks' wide wires back wrongly: it left the clk_demod port net open
+# and 63 trunk nets with single-point segments, whether the rule was on or
+# off while it routed (runs r28, r30 and r31). The trunks are routed afresh
+# from their global routes, as in the flow.
+set rerouted_trunks 0
+foreach net [clock_trunk_nets $block {clk_core clk_demod hclk}] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted_trunks
+    }
+}
+puts "eco: $rerouted_trunks trunk nets to route afresh"
+
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$::all_args
 
-# antennas, at most two rounds
+# antennas, at most three rounds
 set rounds 0
-while {[check_antennas] && $rounds < 2} {
+while {[check_antennas] && $rounds < 3} {
     incr rounds
     puts "eco: antenna round $rounds"
     repair_antennas -allow_congestion

@@ -11,15 +11,18 @@ and an AHB-Lite slave.
 
 ![Routed layout, met1 to met4, run r27](runs/r27_layout.png)
 
-The block is not signed off. It has been taken to GDS at full size (run r27)
-and the whole sign-off has run on it in both modes at every corner: 23 checks
-pass, among them DRC, LVS, routing, antennas, the power grid, IR drop,
-gate-level simulation on the final netlist and equivalence with the
-synthesised netlist. Setup is met at every corner. What is open is listed in
-`signoff/pending` and below: hold on 4 endpoints (-0.069 ns at most), slew and
-capacitance on the reset inputs, clock gates' outputs and SRAM outputs, the
-core clock's skew and transition at the slow and typical corners, clock-trunk
-segments on met1 and met2, the cell count and the utilization.
+The block is not signed off. `make signoff` has rebuilt it from a clean
+checkout to GDS and run the whole sign-off in both modes at every corner (run
+m1, commit 3453a7f, 3 h 28 min): 22 checks pass, among them DRC, LVS,
+routing, the power grid, IR drop, gate-level simulation on the final netlist
+and equivalence with the synthesised netlist. Setup is met at every corner.
+What is open is listed in `signoff/pending` and below: hold on 4 endpoints
+(-0.088 ns at most), slew and capacitance on `test_mode`, the clock gates'
+outputs and SRAM outputs, the core clock's skew and transition, one antenna
+net, clock-trunk segments on met1 and met2, the cell count and the
+utilization. The ECO stage that repairs the routed database is written and
+its edits work (run r30: skew 0.828 ns at ss from 1.376), but its detailed
+route has so far left the `clk_demod` port net open (runs r28, r30, r31).
 
 RTL freeze: the RTL is frozen at commit 463246e. The first full pass called
 for no RTL change (setup is met and the open items are physical); a later RTL
@@ -34,37 +37,36 @@ change needs a reason from a report, a review or a failing test.
 | zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst` |
 | size | about 38,000 cells | 68,206 cells at synthesis (miss) | flow synthesis, commit 463246e (run r21) |
 | bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 34.4 s (45 to 50 s on a loaded machine) | sign-off `bench`, commit 463246e |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` in CI, commit 463246e |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in CI; 25 of 30 in run m1 (miss, see `signoff/pending`) | sign-off `mutants` in CI, commit 8c9f4ad |
 | coverage | 90% of lines and branches | pass (99.8% and 99.7% at 2b890b3) | sign-off `coverage` in CI, commit 153ac62 |
 | core clock setup, ss with derates | WNS at least −0.63 ns | +0.088 ns, every clock and mode at ss; +2.979 ns at tt, +3.954 ns at ff | sign-off `slack`, run r27 |
-| hold, every corner | WNS at least 0 | −0.069 ns at ff, −0.058 ns at tt on 4 endpoints (miss); +0.047 ns at ss | sign-off `slack`, run r27 |
-| transition and capacitance | Liberty's and the grade's limits | 672 pins over 0.75 ns at ss, 34 SRAM outputs over their capacitance (miss) | sign-off `electrical`, run r27 |
-| clock transition | 150 ps at tt | 241.6 ps at 16 of 8,083 clock pins (miss) | sign-off `clocks`, run r27 |
+| hold, every corner | WNS at least 0 | −0.088 ns at tt, −0.028 ns at ff on 4 endpoints (miss) | sign-off `slack`, run m1 |
+| transition and capacitance | Liberty's and the grade's limits | 551 pins over 0.75 ns at ss, 26 pins over their capacitance (miss) | sign-off `electrical`, run m1 |
+| clock transition | 150 ps at tt | 249.1 ps at 35 of 8,083 clock pins (miss) | sign-off `clocks`, run m1 |
+| port register skew | 0.5 ns | 0.629 ns on clk_core at ss (miss) | sign-off `clocks`, run m1 |
 | global-route overflow | 0 | 132 after 15 iterations, carried to detailed routing (miss) | run r26 |
 | detailed routing | no violation | 0 router violations; sign-off `routing` pass | runs r26, r27 |
-| antennas | none | none after two repair rounds; sign-off `antenna` pass | runs r26, r27 |
+| antennas | none | one net left after two repair rounds (miss); r27 had none | sign-off `antenna`, run m1 |
 | LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run r27 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.04% VDD, 0.05% VSS (fed over the met5 pins) | sign-off `ir`, run r27 |
 | starting utilization | 45% | 15.2% (miss) | floorplan check, runs r23 and r27 |
 | aspect ratio | about 2 | 1.95 (3,419.3 × 1,749.6 µm) | `doc/specification.rst` |
-| core clock skew | 0.6 ns | 1.314 ns at ss (miss), 0.501 ns at ff, routed parasitics | `make clock-checks`, run r27 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 1,376 segments (5,160 of 59,900 um) on met1 or met2 beyond pin access, 7 nets without the rule (miss) | `make clock-checks`, run r27 |
+| core clock skew | 0.6 ns | 1.376 ns at ss, 0.604 ns at ff (miss); 0.828 ns and 0.334 ns after the ECO's second balance, run r30, which is not finished | `make clock-checks`, run m1; `runs/m1_r30_clean_rebuild_and_balance.rst` |
+| clock trunks on met3 and met4 at double width | every trunk segment | 1,409 failures, nearly all segments on met1 or met2 beyond pin access (miss) | `make clock-checks`, run m1 |
 | scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run r27 |
 | reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
-The bench, mutant and coverage figures come from the CI run of commit
-153ac62, the flow figures from the runs named, each recorded in `runs/` with
-its commit; runs r21 to r27 use the RTL of commit 463246e. The sign-off
-figures come from `signoff run signoff/venosa_nta.toml --record` on run r27
-(`runs/signoff.csv`, written by that command; verdict FAIL with rtl,
-crossings, slack, clocks, electrical and goals failing). Two of those were
-configuration faults, mended after the run and passed by `signoff run --only
-design,rtl,crossings` on the same layout: `design.json` called `hresetn`
-synchronous, and the clock-domain crossings had no `[[crossing]]` entries.
-Sign-off also measured 161.7 mW on the workload, 0.052% IR drop, 1.262 ns of
-core clock skew by its own measure and 8.47 ns of clock latency. The full run
-has not been repeated since those two changes.
+The bench and coverage figures come from the CI run of commit 153ac62 and
+the mutant figures from CI on commit 8c9f4ad; the flow figures come from the
+runs named, each recorded in `runs/` with its commit. Runs r21 to r31 and m1
+use the RTL of commit 463246e. The sign-off figures marked m1 come from the
+`signoff run` that `make signoff` made on a fresh clone of commit 3453a7f
+(verdict FAIL: mutants, antenna and record fail, and slack, clocks,
+electrical and goals are open). It measured 161.9 mW on the workload, 0.052%
+IR drop and 8.46 ns of core clock latency at ss. Figures marked r27 come from
+`signoff run --record` on run r27 (`runs/signoff.csv`). m1 ran the flow
+without the ECO stage, which `make signoff` has run since commit 8c9f4ad.
 
 ## Using the repository
 
@@ -102,22 +104,28 @@ coverage in CI, the four-state reset check, the reset-crossing and zoom-lane
 checks, the constraints by mode, the grade script, scan insertion with eight
 chains (the shift simulation passes on the final netlist), the flow to GDS
 with global routing that ends (`runs/r24_global_route_loop.rst`), detailed
-routing and antenna repair without violation, the scripted ECO stage, the
-hand-off views (`make views`, run r27) and the first full sign-off run
-(`runs/r26_first_full_pass.rst`).
+routing and antenna repair without violation, the hand-off views (`make
+views`, run r27), the first full sign-off run (`runs/r26_first_full_pass.rst`)
+and `make signoff` from a clean checkout (run m1,
+`runs/m1_r30_clean_rebuild_and_balance.rst`).
 
 Open, each with its figure above or in `signoff/pending`:
 
-- Hold misses on 4 endpoints (-0.069 ns at ff), 672 pins over the transition
-  limit at ss and 34 SRAM outputs over their capacitance limit. The next step
-  is repair_design and hold repair on the routed database as an ECO round.
-- The core clock's skew is 1.314 ns at ss (0.501 ns at ff) after routing,
-  against 0.36 ns estimated at placement; the clock transition is 241.6 ps at
-  16 pins. The next step is a second balance on the routed database.
-- 1,376 clock-trunk segments (5,160 of 59,900 um) run on met1 or met2 more
-  than 2 um from a pin, and 7 trunk nets lack the double-width rule: the
-  detailed router leaves the clock nets' met3 and met4 guides near pins, and
-  the rule was given with an earlier trunk definition.
+- The ECO stage (`make eco`) works on the routed database with its extracted
+  parasitics: on run r30 it resized 27 clock gates, buffered `test_mode`,
+  repaired 94 slew and capacitance violations, balanced the core clock again
+  with 157 delay cells and repaired setup and hold (475 hold buffers). Its
+  detailed route has left the `clk_demod` port net open three times: the
+  router, started on a routed database, reads the trunks' wide wires back
+  wrongly. The stage now routes the trunks afresh (run r32, in progress).
+- Hold misses on 4 endpoints (-0.088 ns at tt), 551 pins over the transition
+  limit at ss and 26 over their capacitance limit, one antenna net, and the
+  clock transition at 35 pins, all in run m1, which the ECO stage addresses.
+- The core clock's skew is 1.376 ns at ss after routing (m1); the ECO's
+  second balance gave 0.828 ns on the unfinished run r30, over 0.6 ns.
+- Clock-trunk segments run on met1 or met2 more than 2 um from a pin (1,409
+  failures in m1): the detailed router leaves the clock nets' met3 and met4
+  guides near pins.
 - Global routing leaves 132 of overflow, carried to detailed routing, which
   ends clean: at the macros' top pins and in the 60 um north channel.
 - The locked aspect-ratio goal names figures that sign-off does not measure
@@ -131,9 +139,10 @@ Open, each with its figure above or in `signoff/pending`:
 - The global placer, started from the column seeds, diverged once with
   taller channels (run r23, first try); nothing yet checks a placement for
   divergence.
-- The clock balance adds about 850 delay cells, and the core clock's
-  insertion delay is about 8.5 ns at the slow corner.
-- Six mutants survive the bench (26 of 30 and 18 of 20 caught, above the
-  bars); the sign-off run names them.
-- `make signoff` from a clean checkout has not been run as one command: run
-  r26 started from r23's synthesis, the same netlist, and r27 is its ECO.
+- The clock balance adds about 850 delay cells in the flow and about 160 more
+  in the ECO, and the core clock's insertion delay is about 8.5 ns at the slow
+  corner (9.4 to 10 ns after the ECO).
+- Six mutants survive the bench in CI (26 of 30 and 18 of 20 caught, above
+  the bars); in run m1, on a loaded machine, a seventh survived.
+- `make signoff` has run as one command from a clean checkout (m1, commit
+  3453a7f); it has not run since the ECO stage joined it.
