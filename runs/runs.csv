@@ -28,3 +28,4 @@ m1,2026-12-24,3453a7f,sign-off,0.152,,-0.088,,0,748689,make signoff from a clean
 r29,2026-12-24,8c9f4ad+,detailed route,,,,,,,r27 through the ECO without the second balance; stopped in detailed routing for r30
 r30,2026-12-24,8c9f4ad+,eco route,0.16,,0.050,,0,,m1 through the ECO with the second balance (157 delay cells 475 hold buffers); final report stopped (clk_demod open); skew 0.828 ns ss 0.334 ns ff with the open net left out; hold from the ECO's estimate
 r31,2026-12-25,8c9f4ad+,eco route,,,,,0,,r30 with untouched trunks held without their rule in detailed routing; clk_demod open again
+r32,2026-12-25,d84c05a,eco to GDS,-0.022,,-0.416,,0,,m1 through the ECO with every trunk routed afresh; GDS; skew 0.736 ns ss 0.304 ns ff; antenna and routing pass; hold misses at ss and tt on 39 endpoints; 299 slew and 15 capacitance pins (runs/r32_eco_trunks_afresh.rst)

@@ -9,7 +9,7 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![Routed layout, met1 to met4, run r27](runs/r27_layout.png)
+![Routed layout, met1 to met4, run r32](runs/r32_layout.png)
 
 The block is not signed off. `make signoff` has rebuilt it from a clean
 checkout to GDS and run the whole sign-off in both modes at every corner (run
@@ -20,9 +20,12 @@ What is open is listed in `signoff/pending` and below: hold on 4 endpoints
 (-0.088 ns at most), slew and capacitance on `test_mode`, the clock gates'
 outputs and SRAM outputs, the core clock's skew and transition, one antenna
 net, clock-trunk segments on met1 and met2, the cell count and the
-utilization. The ECO stage that repairs the routed database is written and
-its edits work (run r30: skew 0.828 ns at ss from 1.376), but its detailed
-route has so far left the `clk_demod` port net open (runs r28, r30, r31).
+utilization. The ECO stage then repaired m1's routed database and reached
+GDS (run r32): the core clock skew fell from 1.376 to 0.736 ns at ss, the
+antenna net and the port register skew were mended, and the transition and
+capacitance misses fell to 299 and 15 pins, but hold at ss and tt got worse
+(-0.416 ns on 39 endpoints), since routing moved the balanced clock's
+arrivals. The layout above is r32.
 
 RTL freeze: the RTL is frozen at commit 463246e. The first full pass called
 for no RTL change (setup is met and the open items are physical); a later RTL
@@ -39,27 +42,27 @@ change needs a reason from a report, a review or a failing test.
 | bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 34.4 s (45 to 50 s on a loaded machine) | sign-off `bench`, commit 463246e |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in CI; 25 of 30 in run m1 (miss, see `signoff/pending`) | sign-off `mutants` in CI, commit 8c9f4ad |
 | coverage | 90% of lines and branches | pass (99.8% and 99.7% at 2b890b3) | sign-off `coverage` in CI, commit 153ac62 |
-| core clock setup, ss with derates | WNS at least −0.63 ns | +0.088 ns, every clock and mode at ss; +2.979 ns at tt, +3.954 ns at ff | sign-off `slack`, run r27 |
-| hold, every corner | WNS at least 0 | −0.088 ns at tt, −0.028 ns at ff on 4 endpoints (miss) | sign-off `slack`, run m1 |
-| transition and capacitance | Liberty's and the grade's limits | 551 pins over 0.75 ns at ss, 26 pins over their capacitance (miss) | sign-off `electrical`, run m1 |
-| clock transition | 150 ps at tt | 249.1 ps at 35 of 8,083 clock pins (miss) | sign-off `clocks`, run m1 |
-| port register skew | 0.5 ns | 0.629 ns on clk_core at ss (miss) | sign-off `clocks`, run m1 |
+| core clock setup, ss with derates | WNS at least 0 | +0.152 ns at ss (m1); −0.022 ns at ss on 1 endpoint after the ECO (r32, miss) | sign-off `slack`, runs m1 and r32 |
+| hold, every corner | WNS at least 0 | −0.088 ns at tt, −0.028 ns at ff on 4 endpoints (m1); −0.416 ns at ss, −0.147 ns at tt on 39 endpoints, met at ff (r32) (miss) | sign-off `slack`, runs m1 and r32 |
+| transition and capacitance | Liberty's and the grade's limits | 299 pins over 0.75 ns at ss (`test_mode` 2.40 ns), 15 SRAM outputs over their capacitance (miss); 551 and 26 in m1 | sign-off `electrical`, run r32 |
+| clock transition | 150 ps at tt | 249.1 ps at 35 of 8,083 clock pins (miss) | sign-off `clocks`, runs m1 and r32 |
+| port register skew | 0.5 ns | met in r32; 0.629 ns on clk_core at ss in m1 | sign-off `clocks`, runs m1 and r32 |
 | global-route overflow | 0 | 132 after 15 iterations, carried to detailed routing (miss) | run r26 |
 | detailed routing | no violation | 0 router violations; sign-off `routing` pass | runs r26, r27 |
-| antennas | none | one net left after two repair rounds (miss); r27 had none | sign-off `antenna`, run m1 |
+| antennas | none | none after the ECO's three repair rounds; one net in m1 | sign-off `antenna`, runs m1 and r32 |
 | LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run r27 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.04% VDD, 0.05% VSS (fed over the met5 pins) | sign-off `ir`, run r27 |
 | starting utilization | 45% | 15.2% (miss) | floorplan check, runs r23 and r27 |
 | aspect ratio | about 2 | 1.95 (3,419.3 × 1,749.6 µm) | `doc/specification.rst` |
-| core clock skew | 0.6 ns | 1.376 ns at ss, 0.604 ns at ff (miss); 0.828 ns and 0.334 ns after the ECO's second balance, run r30, which is not finished | `make clock-checks`, run m1; `runs/m1_r30_clean_rebuild_and_balance.rst` |
-| clock trunks on met3 and met4 at double width | every trunk segment | 1,409 failures, nearly all segments on met1 or met2 beyond pin access (miss) | `make clock-checks`, run m1 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run r27 |
+| core clock skew | 0.6 ns | 0.736 ns at ss (miss), 0.304 ns at ff after the ECO's second balance; 1.376 ns and 0.604 ns before it (m1) | `make clock-checks`, runs m1 and r32 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 2,281 segments (10,468 of 98,008 um) on met1 or met2 beyond pin access (miss); every trunk has the rule | `make clock-checks`, run r32 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, runs m1 and r32 |
 | reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
 The bench and coverage figures come from the CI run of commit 153ac62 and
 the mutant figures from CI on commit 8c9f4ad; the flow figures come from the
-runs named, each recorded in `runs/` with its commit. Runs r21 to r31 and m1
+runs named, each recorded in `runs/` with its commit. Runs r21 to r32 and m1
 use the RTL of commit 463246e. The sign-off figures marked m1 come from the
 `signoff run` that `make signoff` made on a fresh clone of commit 3453a7f
 (verdict FAIL: mutants, antenna and record fail, and slack, clocks,
@@ -67,6 +70,8 @@ electrical and goals are open). It measured 161.9 mW on the workload, 0.052%
 IR drop and 8.46 ns of core clock latency at ss. Figures marked r27 come from
 `signoff run --record` on run r27 (`runs/signoff.csv`). m1 ran the flow
 without the ECO stage, which `make signoff` has run since commit 8c9f4ad.
+Figures marked r32 come from `signoff run --only
+slack,clocks,electrical,antenna,routing,lvs,goals` on r32 (no sign-off).
 
 ## Using the repository
 
@@ -111,21 +116,21 @@ and `make signoff` from a clean checkout (run m1,
 
 Open, each with its figure above or in `signoff/pending`:
 
-- The ECO stage (`make eco`) works on the routed database with its extracted
-  parasitics: on run r30 it resized 27 clock gates, buffered `test_mode`,
-  repaired 94 slew and capacitance violations, balanced the core clock again
-  with 157 delay cells and repaired setup and hold (475 hold buffers). Its
-  detailed route has left the `clk_demod` port net open three times: the
-  router, started on a routed database, reads the trunks' wide wires back
-  wrongly. The stage now routes the trunks afresh (run r32, in progress).
-- Hold misses on 4 endpoints (-0.088 ns at tt), 551 pins over the transition
-  limit at ss and 26 over their capacitance limit, one antenna net, and the
-  clock transition at 35 pins, all in run m1, which the ECO stage addresses.
-- The core clock's skew is 1.376 ns at ss after routing (m1); the ECO's
-  second balance gave 0.828 ns on the unfinished run r30, over 0.6 ns.
-- Clock-trunk segments run on met1 or met2 more than 2 um from a pin (1,409
-  failures in m1): the detailed router leaves the clock nets' met3 and met4
-  guides near pins.
+- The ECO stage (`make eco`) repairs the routed database with its extracted
+  parasitics and reaches GDS (run r32, `runs/r32_eco_trunks_afresh.rst`).
+  One round leaves hold at -0.416 ns at ss and -0.147 ns at tt on 39
+  endpoints and setup at -0.022 ns on one: the second balance and the hold
+  repair worked on estimated arrivals, which routing moved. A second round on
+  r32's own parasitics is the next step.
+- 299 pins over the transition limit at ss, mostly `test_mode`'s net beyond
+  its new port buffer (2.40 ns), 15 SRAM data outputs over their capacitance
+  limit, and the clock transition at 35 `fifo.memory` pins: the ECO's
+  repair_design saw no parasitics on the new net and left the SRAM outputs
+  unbuffered. The next round buffers both by position.
+- The core clock's skew is 0.736 ns at ss after the ECO (1.376 ns before).
+- Clock-trunk segments run on met1 or met2 more than 2 um from a pin (2,281
+  in r32, 1,409 in m1): the detailed router leaves the clock nets' met3 and
+  met4 guides near pins.
 - Global routing leaves 132 of overflow, carried to detailed routing, which
   ends clean: at the macros' top pins and in the 60 um north channel.
 - The locked aspect-ratio goal names figures that sign-off does not measure
@@ -145,4 +150,6 @@ Open, each with its figure above or in `signoff/pending`:
 - Six mutants survive the bench in CI (26 of 30 and 18 of 20 caught, above
   the bars); in run m1, on a loaded machine, a seventh survived.
 - `make signoff` has run as one command from a clean checkout (m1, commit
-  3453a7f); it has not run since the ECO stage joined it.
+  3453a7f); it has not run since the ECO stage joined it. r32 is m1 through
+  `make eco`, and sign-off ran on it only for slack, clocks, electrical,
+  antenna, routing and LVS; DRC, mutants and the rest ran on m1.
