@@ -103,14 +103,21 @@ finish: grade
 
 # ECO on a routed run: RUN becomes a copy of ECO_FROM, flow/venosa_nta/eco.tcl
 # edits its filled database with the run's extracted parasitics, and the
-# flow's final report and GDS run again.
+# flow's final report and GDS run again. ECO_PARASITICS names a folder of
+# sign-off's own extraction of ECO_FROM, read at each corner instead.
 ECO_FROM ?= main
+ECO_PARASITICS ?=
+ECO_SCRIPT ?= eco.tcl
 eco: grade
 	rm -rf $(RUN_DIR)
 	cp -a $(FLOW_BUILD)/$(ECO_FROM)/. $(RUN_DIR)/
 	mv $(RESULTS)/6_final.spef $(RESULTS)/eco_input.spef
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds $(LOGS)/6_report.log
-	ECO_SPEF=$(CURDIR)/$(RESULTS)/eco_input.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/venosa_nta/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(if $(ECO_PARASITICS),cp $(ECO_PARASITICS)/ss_100C_1v60.spef $(RESULTS)/eco_input_slow.spef)
+	$(if $(ECO_PARASITICS),cp $(ECO_PARASITICS)/ff_n40C_1v95.spef $(RESULTS)/eco_input_fast.spef)
+	ECO_SPEF=$(CURDIR)/$(RESULTS)/eco_input.spef \
+		$(if $(ECO_PARASITICS),ECO_SPEF_SLOW=$(CURDIR)/$(RESULTS)/eco_input_slow.spef ECO_SPEF_FAST=$(CURDIR)/$(RESULTS)/eco_input_fast.spef) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/venosa_nta/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco
 	$(ORFS) do-6_report do-gds
 
 # Trunk layers and widths, and core clock skew at each corner, on the
@@ -252,14 +259,19 @@ mutants:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early-$(RUN)
 
-# Sign-off: the whole flow from a clean run folder to GDS, the sign-off
-# command in both modes at every corner, then the project's own checks. Every
+# Sign-off: the whole flow from a clean run folder to GDS, two ECO rounds (the
+# second on sign-off's own extraction of the first), the sign-off command in
+# both modes at every corner, then the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails at the end
 # if any failed and is not listed in signoff/pending.
 signoff:
-	rm -rf $(FLOW_BUILD)/routed $(FLOW_BUILD)/main
+	rm -rf $(FLOW_BUILD)/routed $(FLOW_BUILD)/repaired $(FLOW_BUILD)/main
 	$(MAKE) finish RUN=routed
-	$(MAKE) eco RUN=main ECO_FROM=routed
+	$(MAKE) eco RUN=repaired ECO_FROM=routed
+	ln -sfn repaired $(FLOW_BUILD)/main
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/repaired
+	rm -f $(FLOW_BUILD)/main
+	$(MAKE) eco RUN=main ECO_FROM=repaired ECO_PARASITICS=build/signoff/repaired/parasitics
 	$(MAKE) views RUN=main
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \

@@ -23,9 +23,17 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed cells renamed"
 
-# routed parasitics of the run, at both corners
+source [file join [file dirname [info script]] eco_repair.tcl]
+
+# Routed parasitics: sign-off's own extraction at each corner where a second
+# round has it, else the flow's, at both corners.
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+} else {
+    read_spef $::env(ECO_SPEF)
+}
 
 proc eco_summary {label} {
     foreach corner {slow fast} {
@@ -76,46 +84,83 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $resized_gates clock gates resized"
 
+# Clock nets with a slow edge at their sinks (run r32: 249 ps at tt on 35
+# FIFO and front-end registers, 1.43 ns at ss behind a 33-load tree buffer)
+# are buffered among their sinks.
+puts "eco: [eco_repair_clock_nets 0.2 sky130_fd_sc_hd__clkbuf_16] clock nets buffered"
+
 # test_mode holds the reset synchronizers' bypass. It is under case analysis
 # in every mode, so the flow never buffered it (run r27: 4.57 ns at its port,
-# 0.6 pF of wire). Buffer it at the port and let repair_design repeat it.
-# A second round on an ECO's output finds the buffer there already.
-set test_buffered 0
-foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+# 0.6 pF of wire). It gets a buffer at the port, and repeaters among its far
+# loads, which repair_design cannot see on a net that was never routed (run
+# r32: 2.40 ns at ss). A second round finds them there already.
+set port_net [[$block findBTerm test_mode] getNet]
+set test_net NULL
+foreach iterm [eco_loads $port_net] {
     if {[string match test_mode_input_buffer* [[$iterm getInst] getName]]} {
-        set test_buffered 1
+        set test_net [[[$iterm getInst] findITerm X] getNet]
     }
 }
-if {$test_buffered} {
-    puts "eco: test_mode already buffered"
-} else {
+if {$test_net eq "NULL"} {
     set port_box [[$block findBTerm test_mode] getBBox]
     set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set port_y [expr {[$port_box yMax] / double([$block getDbUnitsPerMicron]) + 10.0}]
-    insert_buffer -net test_mode -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] -location [list $port_x $port_y] \
+    insert_buffer -net test_mode -buffer_cell [eco_lib_cell sky130_fd_sc_hd__buf_8] -location [list $port_x $port_y] \
         -buffer_name test_mode_input_buffer -net_name test_mode_buffered
+    set test_net [[[[lindex [eco_loads $port_net] 0] getInst] findITerm X] getNet]
 }
+set repeated 0
+foreach inst [$block getInsts] {
+    if {[string match test_mode_repeater* [$inst getName]]} {
+        set repeated 1
+    }
+}
+if {$repeated} {
+    puts "eco: test_mode already repeated"
+} else {
+    puts "eco: [eco_repeat_by_position $test_net test_mode sky130_fd_sc_hd__buf_8 400] test_mode repeaters"
+}
+
+# SRAM outputs over their capacitance limit (run r32: 78.7 fF against 27.56)
+# are buffered beside the macro, outside its halo.
+puts "eco: [eco_buffer_macro_outputs sky130_fd_sc_hd__buf_4 12] SRAM outputs buffered"
 
 # transition and capacitance, then hold, with test_mode free while its net is
 # repaired
 unset_case_analysis [get_ports test_mode]
 repair_design -verbose
 set_case_analysis 0 [get_ports test_mode]
+puts "eco: [eco_upsize_drivers] drivers upsized"
 eco_summary repaired
 
 # The tree was balanced at placement parasitics, and the routed core clock
 # arrives over 1.3 ns at ss (run r27, 0.6 ns allowed). Balance it again on
-# the extracted parasitics, which the timer keeps: only the delay cells'
-# new nets go without them.
+# the extracted parasitics, in one round only. A delay cell takes its node's
+# place on the routed net, where the timer then gives it no wire delay, so a
+# second round would read those branches early and overshoot (run r32: 0.434
+# ns expected after two rounds, 0.736 ns routed).
 source [file join [file dirname [info script]] clock_balance.tcl]
 proc refresh_timing {} {
     sta::find_timing_cmd 0
 }
-balance_tree 0.1 2 {*}$::balance_cells
+set arrivals {}
+foreach pin [balance_sinks] {
+    lappend arrivals [sink_arrival $pin]
+}
+set arrivals [lsort -real $arrivals]
+set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+if {$spread > 0.5} {
+    puts [format "eco: clk_core spread %.3f ns, balancing" $spread]
+    balance_tree 0.1 1 {*}$::balance_cells
+} else {
+    puts [format "eco: clk_core spread %.3f ns, no balance" $spread]
+}
 eco_summary balanced
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Routing afresh moves the trunks' arrivals by tens of picoseconds, so hold
+# is repaired with twice the flow's margin.
+repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -verbose
 eco_summary edited
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3

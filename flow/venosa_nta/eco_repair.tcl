@@ -1,0 +1,298 @@
+# ECO repairs by position
+
+# pins that break a limit, from the timer's own check report
+proc eco_violators {check} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc eco_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc eco_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc eco_sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc eco_centroid {iterms} {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $iterms {
+        lassign [eco_location $iterm] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+}
+
+proc eco_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc eco_lib_cell {name} {
+    return [lindex [get_lib_cells */$name] 0]
+}
+
+# Insert a buffer in front of some loads of a net and return its name.
+proc eco_insert {net loads buffer_cell location name net_name} {
+    set pins {}
+    foreach iterm $loads {
+        lappend pins [eco_sta_pin $iterm]
+    }
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell [eco_lib_cell $buffer_cell] \
+        -location $location -buffer_name $name -net_name $net_name
+    return [[[eco_driver [[lindex $loads 0] getNet]] getInst] getName]
+}
+
+# Group loads that lie within reach of each other, greedily from the first.
+proc eco_clusters {iterms reach} {
+    set clusters {}
+    foreach iterm $iterms {
+        set here [eco_location $iterm]
+        set placed 0
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            set cluster [lindex $clusters $i]
+            if {[eco_distance $here [eco_location [lindex $cluster 0]]] <= $reach} {
+                lset clusters $i [concat $cluster [list $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend clusters [list $iterm]
+        }
+    }
+    return $clusters
+}
+
+# Drive each far group of a net's loads from a buffer among them, and the
+# buffers from one midway when they lie far apart. A net that was never
+# routed has no parasitics, so repair_design cannot see its length.
+proc eco_repeat_by_position {net prefix buffer_cell reach} {
+    set block [ord::get_db_block]
+    set driver [eco_driver $net]
+    set origin [eco_location $driver]
+    set repeaters {}
+    foreach cluster [eco_clusters [eco_loads $net] $reach] {
+        set centre [eco_centroid $cluster]
+        if {[eco_distance $origin $centre] <= $reach} {
+            continue
+        }
+        set name [eco_insert $net $cluster $buffer_cell $centre ${prefix}_repeater ${prefix}_local]
+        puts [format "eco: %s repeats %d loads at %.0f %.0f um" $name [llength $cluster] {*}$centre]
+        lappend repeaters $name
+    }
+    if {[llength $repeaters] > 1} {
+        set inputs {}
+        set points [list $origin]
+        foreach name $repeaters {
+            set iterm [[$block findInst $name] findITerm A]
+            lappend inputs $iterm
+            lappend points [eco_location $iterm]
+        }
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach point $points {
+            set x_sum [expr {$x_sum + [lindex $point 0]}]
+            set y_sum [expr {$y_sum + [lindex $point 1]}]
+        }
+        set middle [list [expr {$x_sum / [llength $points]}] [expr {$y_sum / [llength $points]}]]
+        if {[eco_distance $origin $middle] > $reach} {
+            set name [eco_insert $net $inputs $buffer_cell $middle ${prefix}_split ${prefix}_trunk]
+            puts [format "eco: %s drives the repeaters from %.0f %.0f um" $name {*}$middle]
+        }
+    }
+    return [llength $repeaters]
+}
+
+# A point just outside a macro, level with one of its pins.
+proc eco_outside_macro {iterm margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    set x_min [expr {[$box xMin] / double($dbu)}]
+    set x_max [expr {[$box xMax] / double($dbu)}]
+    set y_min [expr {[$box yMin] / double($dbu)}]
+    set y_max [expr {[$box yMax] / double($dbu)}]
+    lassign [eco_location $iterm] x y
+    set sides [list \
+        [list [expr {$x - $x_min}] [expr {$x_min - $margin}] $y] \
+        [list [expr {$x_max - $x}] [expr {$x_max + $margin}] $y] \
+        [list [expr {$y - $y_min}] $x [expr {$y_min - $margin}]] \
+        [list [expr {$y_max - $y}] $x [expr {$y_max + $margin}]]]
+    set nearest [lindex [lsort -real -index 0 $sides] 0]
+    return [lrange $nearest 1 2]
+}
+
+# SRAM outputs over their capacitance limit get a buffer beside the pin.
+proc eco_buffer_macro_outputs {buffer_cell margin} {
+    set block [ord::get_db_block]
+    set buffered 0
+    foreach name [eco_violators max_capacitance] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set location [eco_outside_macro $iterm $margin]
+        set buffer [eco_insert $net [eco_loads $net] $buffer_cell $location sram_output_buffer sram_output]
+        puts [format "eco: %s for %s at %.0f %.0f um" $buffer $name {*}$location]
+        incr buffered
+    }
+    return $buffered
+}
+
+# Clock nets whose sinks see a slow edge: a net with a register sink gets a
+# clock buffer among its sinks, and a larger net is split in two halves along
+# its longer side, each half behind a buffer of its own, so that both halves
+# keep the same delay. The balance that follows evens out the rest.
+proc eco_repair_clock_nets {sink_slew_limit buffer_cell} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $sink_slew_limit} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict set nets [$net getName] $net
+        }
+    }
+    foreach name [eco_violators max_slew] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    set repaired 0
+    dict for {name net} $nets {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [eco_loads $net] {
+            if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 8} {
+            set halves [list $loads]
+        } else {
+            set xs {}
+            set ys {}
+            foreach iterm $loads {
+                lassign [eco_location $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set xs [lsort -real $xs]
+            set ys [lsort -real $ys]
+            set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+            set ordered [lsort -real -command [list apply {{axis a b} {
+                set pa [lindex [eco_location $a] $axis]
+                set pb [lindex [eco_location $b] $axis]
+                expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+            }} $axis] $loads]
+            set half [expr {[llength $ordered] / 2}]
+            set halves [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+        }
+        foreach group $halves {
+            set centre [eco_centroid $group]
+            set buffer [eco_insert $net $group $buffer_cell $centre clock_repair clock_repair]
+            puts [format "eco: %s drives %d sinks of %s at %.0f %.0f um" $buffer [llength $group] $name {*}$centre]
+        }
+        incr repaired
+    }
+    return $repaired
+}
+
+# Drivers of nets that still break the transition limit take the strongest
+# size of their own function, up to drive 8.
+proc eco_upsize_drivers {} {
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach name [eco_violators max_slew] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        set driver [eco_driver $net]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+            continue
+        }
+        if {[string match *clk* $family] || [string match *dly* $family] || [string match *diode* $family] || [string match *conb* $family]} {
+            continue
+        }
+        set best $size
+        foreach cell [get_lib_cells */${family}_*] {
+            if {[regexp "^${family}_(\[0-9\]+)\$" [get_name $cell] -> drive] && $drive > $best && $drive <= 8
+                && ![get_property $cell dont_use]} {
+                set best $drive
+            }
+        }
+        if {$best > $size} {
+            replace_cell $name [eco_lib_cell ${family}_$best]
+            puts "eco: driver $name $master to ${family}_$best"
+            incr resized
+        }
+    }
+    return $resized
+}
