@@ -3,7 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source [file join [file dirname [info script]] clock_trunks.tcl]
+source [file join [file dirname [info script]] eco_repair.tcl]
 set block [ord::get_db_block]
+set eco_extracted_pins [eco_net_pins]
 
 # A cell that bears the name of a net cannot stand in a Verilog netlist (run
 # r26: the clock root buffers were named after their nets), so such cells get
@@ -23,16 +25,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed cells renamed"
 
-source [file join [file dirname [info script]] eco_repair.tcl]
-
 # Routed parasitics: sign-off's own extraction at each corner where a second
 # round has it, else the flow's, at both corners.
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-    read_spef -corner slow $::env(ECO_SPEF_SLOW)
-    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    set eco_spef_inputs [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
 } else {
-    read_spef $::env(ECO_SPEF)
+    set eco_spef_inputs [list "" $::env(ECO_SPEF)]
+}
+foreach {corner spef} $eco_spef_inputs {
+    if {$corner eq ""} {
+        read_spef $spef
+    } else {
+        read_spef -corner $corner $spef
+    }
 }
 
 proc eco_summary {label} {
@@ -127,6 +133,7 @@ puts "eco: [eco_buffer_macro_outputs sky130_fd_sc_hd__buf_4 12] SRAM outputs buf
 
 # transition and capacitance, then hold, with test_mode free while its net is
 # repaired
+eco_refresh_parasitics
 unset_case_analysis [get_ports test_mode]
 repair_design -verbose
 set_case_analysis 0 [get_ports test_mode]
@@ -135,12 +142,13 @@ eco_summary repaired
 
 # The tree was balanced at placement parasitics, and the routed core clock
 # arrives over 1.3 ns at ss (run r27, 0.6 ns allowed). Balance it again on
-# the extracted parasitics, in one round only. A delay cell takes its node's
-# place on the routed net, where the timer then gives it no wire delay, so a
-# second round would read those branches early and overshoot (run r32: 0.434
-# ns expected after two rounds, 0.736 ns routed).
+# the extracted parasitics. Each delay cell changes its node's net, which then
+# takes the placement estimate: with the old extraction the timer gave the
+# cell no wire delay, and read those branches early (run r32: 0.434 ns
+# expected, 0.736 ns routed).
 source [file join [file dirname [info script]] clock_balance.tcl]
 proc refresh_timing {} {
+    eco_refresh_parasitics
     sta::find_timing_cmd 0
 }
 set arrivals {}
@@ -151,7 +159,7 @@ set arrivals [lsort -real $arrivals]
 set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
 if {$spread > 0.5} {
     puts [format "eco: clk_core spread %.3f ns, balancing" $spread]
-    balance_tree 0.1 1 {*}$::balance_cells
+    balance_tree 0.1 2 {*}$::balance_cells
 } else {
     puts [format "eco: clk_core spread %.3f ns, no balance" $spread]
 }

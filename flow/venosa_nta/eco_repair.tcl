@@ -1,5 +1,7 @@
 # ECO repairs by position
 
+set ::eco_script_dir [file dirname [info script]]
+
 # pins that break a limit, from the timer's own check report
 proc eco_violators {check} {
     sta::redirect_string_begin
@@ -295,4 +297,53 @@ proc eco_upsize_drivers {} {
         }
     }
     return $resized
+}
+
+# each net's pins, to find the nets that an edit has touched
+proc eco_net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Parasitics after edits: nets whose pins changed since the extraction get the
+# placement estimate, every other net keeps the extracted parasitics. The
+# timer gives a pin that its net's SPEF lacks no wire at all, and keeps the
+# whole old wire on a net that lost loads.
+proc eco_refresh_parasitics {} {
+    global eco_extracted_pins eco_spef_inputs eco_last_changed
+    set changed {}
+    dict for {name pins} [eco_net_pins] {
+        if {![dict exists $eco_extracted_pins $name] || [dict get $eco_extracted_pins $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    if {[info exists eco_last_changed] && $eco_last_changed eq $changed} {
+        return
+    }
+    set eco_last_changed $changed
+    set list_file $::env(RESULTS_DIR)/eco_changed_nets.txt
+    set handle [open $list_file w]
+    puts $handle [join $changed "\n"]
+    close $handle
+    estimate_parasitics -placement
+    foreach {corner spef} $eco_spef_inputs {
+        set filtered $::env(RESULTS_DIR)/eco_kept_[expr {$corner eq "" ? "all" : $corner}].spef
+        exec python3 [file join $::eco_script_dir spef_filter.py] $spef $list_file $filtered >@ stdout
+        if {$corner eq ""} {
+            read_spef $filtered
+        } else {
+            read_spef -corner $corner $filtered
+        }
+    }
+    puts "eco: [llength $changed] changed nets take the placement estimate"
 }
