@@ -138,6 +138,8 @@ unset_case_analysis [get_ports test_mode]
 repair_design -verbose
 set_case_analysis 0 [get_ports test_mode]
 puts "eco: [eco_upsize_drivers] drivers upsized"
+puts "eco: [eco_repeat_slow_nets 200 sky130_fd_sc_hd__buf_8] repeaters on slow nets"
+eco_refresh_parasitics
 eco_summary repaired
 
 # The tree was balanced at placement parasitics, and the routed core clock

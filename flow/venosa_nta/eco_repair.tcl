@@ -347,3 +347,47 @@ proc eco_refresh_parasitics {} {
     }
     puts "eco: [llength $changed] changed nets take the placement estimate"
 }
+
+# Signal nets still over the transition limit, whose drivers are at their
+# strongest size, get a repeater halfway to each far group of loads (run r32:
+# 1.05 ns at ss behind a buf_16 in xspec).
+proc eco_repeat_slow_nets {reach buffer_cell} {
+    set nets [dict create]
+    foreach name [eco_violators max_slew] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [eco_driver $net] eq "NULL"} {
+            continue
+        }
+        dict set nets [$net getName] $net
+    }
+    set inserted 0
+    dict for {name net} $nets {
+        set origin [eco_location [eco_driver $net]]
+        set loads {}
+        foreach iterm [eco_loads $net] {
+            if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+                lappend loads $iterm
+            }
+        }
+        foreach cluster [eco_clusters $loads $reach] {
+            set centre [eco_centroid $cluster]
+            if {[eco_distance $origin $centre] <= $reach} {
+                continue
+            }
+            set middle [list [expr {([lindex $origin 0] + [lindex $centre 0]) / 2.0}] \
+                [expr {([lindex $origin 1] + [lindex $centre 1]) / 2.0}]]
+            set buffer [eco_insert $net $cluster $buffer_cell $middle slew_repeater slew_local]
+            puts [format "eco: %s halfway to %d loads of %s at %.0f %.0f um" $buffer [llength $cluster] $name {*}$middle]
+            incr inserted
+        }
+    }
+    return $inserted
+}
