@@ -90,10 +90,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $resized_gates clock gates resized"
 
-# Clock nets with a slow edge at their sinks (run r32: 249 ps at tt on 35
-# FIFO and front-end registers, 1.43 ns at ss behind a 33-load tree buffer)
-# are buffered among their sinks.
-puts "eco: [eco_repair_clock_nets 0.2 sky130_fd_sc_hd__clkbuf_16] clock nets buffered"
+# Demodulator and bus clock nets with a slow edge at their sinks (run r32:
+# 249 ps at tt on 35 FIFO and front-end registers) are buffered among them.
+puts "eco: [eco_repair_clock_nets 0.2 sky130_fd_sc_hd__clkbuf_16 {clk_demod hclk}] clock nets buffered"
 
 # test_mode holds the reset synchronizers' bypass. It is under case analysis
 # in every mode, so the flow never buffered it (run r27: 4.57 ns at its port,

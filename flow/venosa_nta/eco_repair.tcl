@@ -181,31 +181,21 @@ proc eco_buffer_macro_outputs {buffer_cell margin} {
     return $buffered
 }
 
-# Clock nets whose sinks see a slow edge: a net with a register sink gets a
-# clock buffer among its sinks, and a larger net is split in two halves along
-# its longer side, each half behind a buffer of its own, so that both halves
-# keep the same delay. The balance that follows evens out the rest.
-proc eco_repair_clock_nets {sink_slew_limit buffer_cell} {
+# Clock nets whose register sinks see a slow edge get a clock buffer among
+# those sinks, and a larger net is split in two halves along its longer side,
+# each half behind a buffer of its own, so that both halves keep the same
+# delay. The core clock is left out: its new buffers moved arrivals far more
+# than the balance could see, 1.619 ns of skew at ss against 0.378 ns
+# expected (run r34), so its slow sinks stay a listed miss.
+proc eco_repair_clock_nets {sink_slew_limit buffer_cell clocks} {
     set block [ord::get_db_block]
     set nets [dict create]
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] > $sink_slew_limit} {
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            dict set nets [$net getName] $net
-        }
-    }
-    foreach name [eco_violators max_slew] {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL"} {
-            continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            dict set nets [$net getName] $net
+    foreach clock $clocks {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_property $pin slew_max] > $sink_slew_limit} {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                dict set nets [$net getName] $net
+            }
         }
     }
     set repaired 0
