@@ -233,7 +233,7 @@ proc eco_repair_clock_nets {sink_slew_limit buffer_cell clocks} {
         }
         foreach group $halves {
             set centre [eco_centroid $group]
-            set buffer [eco_insert $net $group $buffer_cell $centre clock_repair clock_repair]
+            set buffer [eco_insert $net $group $buffer_cell $centre clock_repair clock_repair_net]
             puts [format "eco: %s drives %d sinks of %s at %.0f %.0f um" $buffer [llength $group] $name {*}$centre]
         }
         incr repaired

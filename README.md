@@ -40,7 +40,7 @@ change needs a reason from a report, a review or a failing test.
 | zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst` |
 | size | about 38,000 cells | 68,206 cells at synthesis (miss) | flow synthesis, commit 463246e (run r21) |
 | bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 34.4 s (45 to 50 s on a loaded machine) | sign-off `bench`, commit 463246e |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in CI; 25 of 30 in run m1 (miss, see `signoff/pending`) | sign-off `mutants` in CI, commit 8c9f4ad |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 when sign-off proves mutant 1 equivalent; 25 of 30 when it leaves that proof undecided (see Status) | sign-off `mutants`, CI on commits 8c9f4ad and d1233d8, run m1 |
 | coverage | 90% of lines and branches | pass (99.8% and 99.7% at 2b890b3) | sign-off `coverage` in CI, commit 153ac62 |
 | core clock setup, ss with derates | WNS at least 0 | +0.152 ns at ss (m1); −0.022 ns at ss on 1 endpoint after the ECO (r32, miss) | sign-off `slack`, runs m1 and r32 |
 | hold, every corner | WNS at least 0 | −0.088 ns at tt, −0.028 ns at ff on 4 endpoints (m1); −0.416 ns at ss, −0.147 ns at tt on 39 endpoints, met at ff (r32) (miss) | sign-off `slack`, runs m1 and r32 |
@@ -87,10 +87,10 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make synth`, `make place`, `make groute` | the physical flow, one folder per `RUN` under `build/flow` |
 | `make finish` | the flow to GDS: clock tree, routing, fill and the final report |
 | `make clock-checks` | the clock-trunk report (layer and width of every trunk segment) and the core clock skew at each corner, on the routed database |
-| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage on a copy of a routed run: with the run's extracted parasitics, `flow/venosa_nta/eco.tcl` resizes slow clock gates, buffers `test_mode`, repairs transition and capacitance, balances the core clock again and repairs setup and hold, then routes the changed nets, repairs antennas and refills; the flow's final report and GDS follow |
+| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage on a copy of a routed run: with the run's extracted parasitics (or sign-off's own, at each corner, from `ECO_PARASITICS`), `flow/venosa_nta/eco.tcl` resizes slow clock gates, buffers slow clock nets among their sinks, repeats `test_mode`, buffers SRAM outputs over their capacitance limit, repairs transition and capacitance, balances the core clock again where its spread exceeds 0.5 ns, and repairs setup and hold; nets that an edit touched take the placement estimate, the others keep the extraction; it then routes the changed nets, repairs antennas and refills, and the flow's final report and GDS follow |
 | `make clock-checks-bad` | the same checks on two bad copies of the routed database (a trunk net without its rule, a register behind four delay cells), which must fail |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift through every chain of a netlist, and its bad inputs |
-| `make signoff` | the whole flow from a clean run folder (`build/flow/routed`), the ECO stage on it (`build/flow/main`), `signoff run` in both modes at every corner, then the project's own checks |
+| `make signoff` | the whole flow from a clean run folder (`build/flow/routed`), a first ECO round on it (`build/flow/repaired`), sign-off's extraction of that round, a second ECO round on that extraction (`build/flow/main`), the hand-off views, `signoff run` in both modes at every corner, then the project's own checks |
 | `make cells` | the cell count at each lane count |
 | `make reset-crossing`, `make reset-crossing-bad` | the check that the core-in-reset status reaches the bus logic only through two `hclk` stages, and a top without them, which must fail |
 | `make zoom-lane`, `make zoom-lane-bad` | the zoom lane's 44-bit sums above 2^39 at unit level, and a 40-bit copy, which must fail |
@@ -147,8 +147,21 @@ Open, each with its figure above or in `signoff/pending`:
 - The clock balance adds about 850 delay cells in the flow and about 160 more
   in the ECO, and the core clock's insertion delay is about 8.5 ns at the slow
   corner (9.4 to 10 ns after the ECO).
-- Six mutants survive the bench in CI (26 of 30 and 18 of 20 caught, above
-  the bars); in run m1, on a loaded machine, a seventh survived.
+- The mutant bar holds only when sign-off proves mutant 1 (the lost reset of
+  `zoom.last_pipe`) equivalent within its time limit. The CI runs of commits
+  8c9f4ad and d1233d8 proved it and caught 26 of 30. Run m1 and two local CI
+  runs, each beside a flow on the same machine, left it undecided and caught
+  25. The other four survivors cannot be seen at the block's outputs under
+  the specification's conditions, so no test within them can catch them.
+  Mutant 2 changes the phasor's rounding only on an exact
+  half, which no pair of table entries gives (every one of the 32 × 32 pairs
+  was checked, and the 4,096 rounded phases were simulated against a mutated
+  copy, in a study that is not part of the repository). Mutant 7 removes a saturation that the first butterfly never reaches
+  after the block-floating-point shift. Mutant 23 matters only with 7 to 9
+  words in the FIFO, which never fills. Mutant 29 adds reads past the last
+  group whose data nothing uses. The control survivors 97 and 109 are of the
+  same kind (a read pointer that is drained either way, idle reads of address
+  0).
 - `make signoff` has run as one command from a clean checkout (m1, commit
   3453a7f); it has not run since the ECO stage joined it. r32 is m1 through
   `make eco`, and sign-off ran on it only for slack, clocks, electrical,
