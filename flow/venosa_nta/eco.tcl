@@ -99,20 +99,26 @@ puts "eco: [eco_repair_clock_nets 0.2 sky130_fd_sc_hd__clkbuf_16 {clk_demod hclk
 # 0.6 pF of wire). It gets a buffer at the port, and repeaters among its far
 # loads, which repair_design cannot see on a net that was never routed (run
 # r32: 2.40 ns at ss). A second round finds them there already.
-set port_net [[$block findBTerm test_mode] getNet]
-set test_net NULL
-foreach iterm [eco_loads $port_net] {
-    if {[string match test_mode_input_buffer* [[$iterm getInst] getName]]} {
-        set test_net [[[$iterm getInst] findITerm X] getNet]
+proc eco_test_mode_net {} {
+    set block [ord::get_db_block]
+    foreach iterm [eco_loads [[$block findBTerm test_mode] getNet]] {
+        if {[string match test_mode_input_buffer* [[$iterm getInst] getName]]} {
+            return [[[$iterm getInst] findITerm X] getNet]
+        }
     }
+    return NULL
 }
+set test_net [eco_test_mode_net]
 if {$test_net eq "NULL"} {
     set port_box [[$block findBTerm test_mode] getBBox]
     set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set port_y [expr {[$port_box yMax] / double([$block getDbUnitsPerMicron]) + 10.0}]
     insert_buffer -net test_mode -buffer_cell [eco_lib_cell sky130_fd_sc_hd__buf_8] -location [list $port_x $port_y] \
         -buffer_name test_mode_input_buffer -net_name test_mode_buffered
-    set test_net [[[[lindex [eco_loads $port_net] 0] getInst] findITerm X] getNet]
+    set test_net [eco_test_mode_net]
+    if {$test_net eq "NULL"} {
+        error "eco: no test_mode_input_buffer on the test_mode port"
+    }
 }
 set repeated 0
 foreach inst [$block getInsts] {
@@ -166,10 +172,17 @@ if {$spread > 0.5} {
 }
 eco_summary balanced
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
-repair_timing -setup -setup_margin 0.05 -verbose
+# The resizer updates the incremental global routes as it edits, and in run
+# r35 a route without a segment at one of its pins stopped the setup repair
+# (GRT-0703). A repair that stops so keeps its edits, and the ECO goes on.
+if {[catch {repair_timing -setup -setup_margin 0.05 -verbose} message]} {
+    puts "eco: setup repair stopped: $message"
+}
 # Routing afresh moves the trunks' arrivals by tens of picoseconds, so hold
 # is repaired with twice the flow's margin.
-repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -verbose
+if {[catch {repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -verbose} message]} {
+    puts "eco: hold repair stopped: $message"
+}
 eco_summary edited
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
