@@ -153,10 +153,16 @@ proc insert_delay {node master serial} {
         }
         if {[$iterm isInputSignal]} {
             $iterm connect $net
+            set input_pin "$name/[[$iterm getMTerm] getName]"
         } elseif {[$iterm isOutputSignal]} {
             $iterm connect $new_net
         }
     }
+
+    # The cell's input takes the node's place on the old net, which lets an
+    # ECO keep that net's extracted parasitics under the new pin's name.
+    lappend ::balance_substitutions [list [$net getName] \
+        "[$instance getName]/[[$node getMTerm] getName]" $input_pin]
 }
 
 # Each round times the tree once, then balances the branch points from the

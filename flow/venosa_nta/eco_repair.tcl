@@ -308,34 +308,65 @@ proc eco_net_pins {} {
 # Parasitics after edits: nets whose pins changed since the extraction get the
 # placement estimate, every other net keeps the extracted parasitics. The
 # timer gives a pin that its net's SPEF lacks no wire at all, and keeps the
-# whole old wire on a net that lost loads.
+# whole old wire on a net that lost loads. A delay cell of the balance takes
+# its node's place on the node's net, so that net keeps its extraction under
+# the cell's pin name.
 proc eco_refresh_parasitics {} {
     global eco_extracted_pins eco_spef_inputs eco_last_changed
+    set substituted [dict create]
+    if {[info exists ::balance_substitutions]} {
+        foreach substitution $::balance_substitutions {
+            lassign $substitution net old new
+            dict lappend substituted $net [list $old $new]
+        }
+    }
     set changed {}
+    set renamed {}
     dict for {name pins} [eco_net_pins] {
-        if {![dict exists $eco_extracted_pins $name] || [dict get $eco_extracted_pins $name] ne $pins} {
+        if {![dict exists $eco_extracted_pins $name]} {
+            lappend changed $name
+            continue
+        }
+        set expected [dict get $eco_extracted_pins $name]
+        if {[dict exists $substituted $name]} {
+            foreach pair [dict get $substituted $name] {
+                lassign $pair old new
+                set index [lsearch -exact $expected $old]
+                if {$index >= 0} {
+                    set expected [lreplace $expected $index $index $new]
+                }
+                lappend renamed "$name $old $new"
+            }
+            set expected [lsort $expected]
+        }
+        if {$expected ne $pins} {
             lappend changed $name
         }
     }
-    if {[info exists eco_last_changed] && $eco_last_changed eq $changed} {
+    if {[info exists eco_last_changed] && $eco_last_changed eq [list $changed $renamed]} {
         return
     }
-    set eco_last_changed $changed
+    set eco_last_changed [list $changed $renamed]
     set list_file $::env(RESULTS_DIR)/eco_changed_nets.txt
     set handle [open $list_file w]
     puts $handle [join $changed "\n"]
     close $handle
+    set rename_file $::env(RESULTS_DIR)/eco_renamed_pins.txt
+    set handle [open $rename_file w]
+    puts $handle [join $renamed "\n"]
+    close $handle
     estimate_parasitics -placement
     foreach {corner spef} $eco_spef_inputs {
         set filtered $::env(RESULTS_DIR)/eco_kept_[expr {$corner eq "" ? "all" : $corner}].spef
-        exec python3 [file join $::eco_script_dir spef_filter.py] $spef $list_file $filtered >@ stdout
+        exec python3 [file join $::eco_script_dir spef_filter.py] $spef $list_file $filtered \
+            --renamed $rename_file >@ stdout
         if {$corner eq ""} {
             read_spef $filtered
         } else {
             read_spef -corner $corner $filtered
         }
     }
-    puts "eco: [llength $changed] changed nets take the placement estimate"
+    puts "eco: [llength $changed] changed nets take the placement estimate, [llength $renamed] pins renamed"
 }
 
 # Signal nets still over the transition limit, whose drivers are at their
