@@ -29,3 +29,8 @@ r29,2026-12-24,8c9f4ad+,detailed route,,,,,,,r27 through the ECO without the sec
 r30,2026-12-24,8c9f4ad+,eco route,0.16,,0.050,,0,,m1 through the ECO with the second balance (157 delay cells 475 hold buffers); final report stopped (clk_demod open); skew 0.828 ns ss 0.334 ns ff with the open net left out; hold from the ECO's estimate
 r31,2026-12-25,8c9f4ad+,eco route,,,,,0,,r30 with untouched trunks held without their rule in detailed routing; clk_demod open again
 r32,2026-12-25,d84c05a,eco to GDS,-0.022,,-0.416,,0,,m1 through the ECO with every trunk routed afresh; GDS; skew 0.736 ns ss 0.304 ns ff; antenna and routing pass; hold misses at ss and tt on 39 endpoints; 299 slew and 15 capacitance pins (runs/r32_eco_trunks_afresh.rst)
+r33,2026-12-25,639bba6,eco route,,,,,,,r32 through the ECO on sign-off's extraction of r32; stopped in detailed routing once a dry run showed stale parasitics on touched nets (runs/r34_second_eco_round.rst)
+r34,2026-12-25,f94b722,eco to GDS,-0.156,,-0.803,,0,,r32 through the ECO with touched nets estimated and 11 core clock nets buffered; skew 1.619 ns ss 0.743 ns ff; 93 slew and 1 capacitance pins; 15 nets without parasitics from a name clash (runs/r34_second_eco_round.rst)
+r35,2026-12-25,d3f5299,eco,,,,,,,r32 through the ECO without core clock buffers; balance 0.909 to 0.885 ns; stopped in setup repair on GRT-0703
+r36,2026-12-25,c4c03dd,eco route,,,,,,,r32 through the ECO; balance 0.885 ns at ss on sign-off's extraction; stopped in detailed routing for r37
+r37,2026-12-25,ef39d4f,eco to GDS,-0.035,,-0.012,,0,,r32 through the ECO with delay cells renamed in the SPEF; skew 0.486 ns ss 0.263 ns ff (pass); 117 slew and 1 capacitance pins; clock transition 35 pins; antenna routing LVS pass; scan shift pass (runs/r34_second_eco_round.rst)

@@ -241,11 +241,9 @@ proc eco_repair_clock_nets {sink_slew_limit buffer_cell clocks} {
     return $repaired
 }
 
-# Drivers of nets that still break the transition limit take the strongest
-# size of their own function, up to drive 8.
-proc eco_upsize_drivers {} {
-    set block [ord::get_db_block]
-    set drivers [dict create]
+# signal nets with a driver and a pin over the transition limit
+proc eco_slow_signal_nets {} {
+    set nets [dict create]
     foreach name [eco_violators max_slew] {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL"} {
@@ -256,13 +254,21 @@ proc eco_upsize_drivers {} {
             continue
         }
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [eco_driver $net] eq "NULL"} {
             continue
         }
+        dict set nets [$net getName] $net
+    }
+    return $nets
+}
+
+# Drivers of nets that still break the transition limit take the strongest
+# size of their own function, up to drive 8.
+proc eco_upsize_drivers {} {
+    set drivers [dict create]
+    dict for {name net} [eco_slow_signal_nets] {
         set driver [eco_driver $net]
-        if {$driver ne "NULL"} {
-            dict set drivers [[$driver getInst] getName] [$driver getInst]
-        }
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
     }
     set resized 0
     dict for {name inst} $drivers {
@@ -373,24 +379,8 @@ proc eco_refresh_parasitics {} {
 # strongest size, get a repeater halfway to each far group of loads (run r32:
 # 1.05 ns at ss behind a buf_16 in xspec).
 proc eco_repeat_slow_nets {reach buffer_cell} {
-    set nets [dict create]
-    foreach name [eco_violators max_slew] {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL"} {
-            continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [eco_driver $net] eq "NULL"} {
-            continue
-        }
-        dict set nets [$net getName] $net
-    }
     set inserted 0
-    dict for {name net} $nets {
+    dict for {name net} [eco_slow_signal_nets] {
         set origin [eco_location [eco_driver $net]]
         set loads {}
         foreach iterm [eco_loads $net] {

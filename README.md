@@ -9,23 +9,20 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![Routed layout, met1 to met4, run r32](runs/r32_layout.png)
+![Routed layout, met1 to met4, run r37](runs/r37_layout.png)
 
 The block is not signed off. `make signoff` has rebuilt it from a clean
 checkout to GDS and run the whole sign-off in both modes at every corner (run
 m1, commit 3453a7f, 3 h 28 min): 22 checks pass, among them DRC, LVS,
 routing, the power grid, IR drop, gate-level simulation on the final netlist
-and equivalence with the synthesised netlist. Setup is met at every corner.
-What is open is listed in `signoff/pending` and below: hold on 4 endpoints
-(-0.088 ns at most), slew and capacitance on `test_mode`, the clock gates'
-outputs and SRAM outputs, the core clock's skew and transition, one antenna
-net, clock-trunk segments on met1 and met2, the cell count and the
-utilization. The ECO stage then repaired m1's routed database and reached
-GDS (run r32): the core clock skew fell from 1.376 to 0.736 ns at ss, the
-antenna net and the port register skew were mended, and the transition and
-capacitance misses fell to 299 and 15 pins, but hold at ss and tt got worse
-(-0.416 ns on 39 endpoints), since routing moved the balanced clock's
-arrivals. The layout above is r32.
+and equivalence with the synthesised netlist. That run had no ECO stage.
+The ECO stage now repairs the routed database in two rounds, the second on
+sign-off's own extraction of the first. Run r37 is the second round on m1's
+first (r32): the core clock skew is 0.486 ns at ss and passes, hold misses
+by 0.012 ns on one endpoint at ff (0.416 ns on 39 endpoints in r32), setup
+by 0.035 ns on the `scan_in[5]` budget, and 117 pins remain over the
+transition limit. What is open is listed in `signoff/pending` and below.
+The layout above is r37.
 
 RTL freeze: the RTL is frozen at commit 463246e. The first full pass called
 for no RTL change (setup is met and the open items are physical); a later RTL
@@ -42,36 +39,38 @@ change needs a reason from a report, a review or a failing test.
 | bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 34.4 s (45 to 50 s on a loaded machine) | sign-off `bench`, commit 463246e |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 when sign-off proves mutant 1 equivalent; 25 of 30 when it leaves that proof undecided (see Status) | sign-off `mutants`, CI on commits 8c9f4ad and d1233d8, run m1 |
 | coverage | 90% of lines and branches | pass (99.8% and 99.7% at 2b890b3) | sign-off `coverage` in CI, commit 153ac62 |
-| core clock setup, ss with derates | WNS at least 0 | +0.152 ns at ss (m1); −0.022 ns at ss on 1 endpoint after the ECO (r32, miss) | sign-off `slack`, runs m1 and r32 |
-| hold, every corner | WNS at least 0 | −0.088 ns at tt, −0.028 ns at ff on 4 endpoints (m1); −0.416 ns at ss, −0.147 ns at tt on 39 endpoints, met at ff (r32) (miss) | sign-off `slack`, runs m1 and r32 |
-| transition and capacitance | Liberty's and the grade's limits | 299 pins over 0.75 ns at ss (`test_mode` 2.40 ns), 15 SRAM outputs over their capacitance (miss); 551 and 26 in m1 | sign-off `electrical`, run r32 |
-| clock transition | 150 ps at tt | 249.1 ps at 35 of 8,083 clock pins (miss) | sign-off `clocks`, runs m1 and r32 |
-| port register skew | 0.5 ns | met in r32; 0.629 ns on clk_core at ss in m1 | sign-off `clocks`, runs m1 and r32 |
+| core clock setup, ss with derates | WNS at least 0 | +0.152 ns at ss (m1); −0.035 ns at ss on 2 endpoints, the `scan_in[5]` port budget (r37, miss) | sign-off `slack`, runs m1 and r37 |
+| hold, every corner | WNS at least 0 | −0.088 ns at tt (m1); −0.416 ns at ss on 39 endpoints (r32); −0.012 ns at ff on 1 endpoint (r37, miss) | sign-off `slack`, runs m1, r32 and r37 |
+| transition and capacitance | Liberty's and the grade's limits | 117 pins over 0.75 ns at ss and one scan path net of 482.9 fF (r37, miss); 299 and 15 in r32, 551 and 26 in m1 | sign-off `electrical`, runs m1, r32 and r37 |
+| clock transition | 150 ps at tt | 248.0 ps at 35 of 8,083 clock pins, `fifo.memory` (miss) | sign-off `clocks`, runs m1, r32 and r37 |
+| port register skew | 0.5 ns | met in r32 and r37; 0.629 ns on clk_core at ss in m1 | sign-off `clocks`, runs m1, r32 and r37 |
 | global-route overflow | 0 | 132 after 15 iterations, carried to detailed routing (miss) | run r26 |
 | detailed routing | no violation | 0 router violations; sign-off `routing` pass | runs r26, r27 |
-| antennas | none | none after the ECO's three repair rounds; one net in m1 | sign-off `antenna`, runs m1 and r32 |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run r27 |
+| antennas | none | none after the ECO's repair rounds; one net in m1 | sign-off `antenna`, runs m1, r32 and r37 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, runs r27 and r37 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.04% VDD, 0.05% VSS (fed over the met5 pins) | sign-off `ir`, run r27 |
 | starting utilization | 45% | 15.2% (miss) | floorplan check, runs r23 and r27 |
 | aspect ratio | about 2 | 1.95 (3,419.3 × 1,749.6 µm) | `doc/specification.rst` |
-| core clock skew | 0.6 ns | 0.736 ns at ss (miss), 0.304 ns at ff after the ECO's second balance; 1.376 ns and 0.604 ns before it (m1) | `make clock-checks`, runs m1 and r32 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 2,281 segments (10,468 of 98,008 um) on met1 or met2 beyond pin access (miss); every trunk has the rule | `make clock-checks`, run r32 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, runs m1 and r32 |
+| core clock skew | 0.6 ns | 0.486 ns at ss, 0.263 ns at ff after the second ECO round (r37); 0.736 ns at ss after the first (r32), 1.376 ns before it (m1) | `make clock-checks`, runs m1, r32 and r37 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 2,435 segments on met1 or met2 beyond pin access (miss); every trunk has the rule | `make clock-checks`, run r37 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, runs m1, r32 and r37 |
 | reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
 The bench and coverage figures come from the CI run of commit 153ac62 and
-the mutant figures from CI on commit 8c9f4ad; the flow figures come from the
-runs named, each recorded in `runs/` with its commit. Runs r21 to r32 and m1
-use the RTL of commit 463246e. The sign-off figures marked m1 come from the
-`signoff run` that `make signoff` made on a fresh clone of commit 3453a7f
-(verdict FAIL: mutants, antenna and record fail, and slack, clocks,
-electrical and goals are open). It measured 161.9 mW on the workload, 0.052%
-IR drop and 8.46 ns of core clock latency at ss. Figures marked r27 come from
-`signoff run --record` on run r27 (`runs/signoff.csv`). m1 ran the flow
-without the ECO stage, which `make signoff` has run since commit 8c9f4ad.
-Figures marked r32 come from `signoff run --only
-slack,clocks,electrical,antenna,routing,lvs,goals` on r32 (no sign-off).
+the mutant figures from CI on commits 8c9f4ad and d1233d8; the flow figures
+come from the runs named, each recorded in `runs/` with its commit. Runs r21
+to r37 and m1 use the RTL of commit 463246e. The sign-off figures marked m1
+come from the `signoff run` that `make signoff` made on a fresh clone of
+commit 3453a7f (verdict FAIL: mutants, antenna and record fail, and slack,
+clocks, electrical and goals are open). It measured 161.9 mW on the
+workload, 0.052% IR drop and 8.46 ns of core clock latency at ss. Figures
+marked r27 come from `signoff run --record` on run r27 (`runs/signoff.csv`).
+Figures marked r32 and r37 come from `signoff run --only` with slack,
+clocks, electrical, antenna, routing, LVS, parasitics (r37) and goals on
+those runs (no sign-off; DRC, power, IR drop and the rest did not run on
+them). r37 is r32 through the ECO of commit ef39d4f on sign-off's extraction
+of r32 (`runs/r34_second_eco_round.rst`).
 
 ## Using the repository
 
@@ -111,25 +110,31 @@ chains (the shift simulation passes on the final netlist), the flow to GDS
 with global routing that ends (`runs/r24_global_route_loop.rst`), detailed
 routing and antenna repair without violation, the hand-off views (`make
 views`, run r27), the first full sign-off run (`runs/r26_first_full_pass.rst`)
-and `make signoff` from a clean checkout (run m1,
-`runs/m1_r30_clean_rebuild_and_balance.rst`).
+`make signoff` from a clean checkout (run m1,
+`runs/m1_r30_clean_rebuild_and_balance.rst`) and the core clock skew after
+the second ECO round (run r37).
 
 Open, each with its figure above or in `signoff/pending`:
 
-- The ECO stage (`make eco`) repairs the routed database with its extracted
-  parasitics and reaches GDS (run r32, `runs/r32_eco_trunks_afresh.rst`).
-  One round leaves hold at -0.416 ns at ss and -0.147 ns at tt on 39
-  endpoints and setup at -0.022 ns on one: the second balance and the hold
-  repair worked on estimated arrivals, which routing moved. A second round on
-  r32's own parasitics is the next step.
-- 299 pins over the transition limit at ss, mostly `test_mode`'s net beyond
-  its new port buffer (2.40 ns), 15 SRAM data outputs over their capacitance
-  limit, and the clock transition at 35 `fifo.memory` pins: the ECO's
-  repair_design saw no parasitics on the new net and left the SRAM outputs
-  unbuffered. The next round buffers both by position.
-- The core clock's skew is 0.736 ns at ss after the ECO (1.376 ns before).
-- Clock-trunk segments run on met1 or met2 more than 2 um from a pin (2,281
-  in r32, 1,409 in m1): the detailed router leaves the clock nets' met3 and
+- The ECO stage (`make eco`) repairs the routed database; a second round on
+  sign-off's extraction of the first (run r37,
+  `runs/r34_second_eco_round.rst`) leaves hold at -0.012 ns on one endpoint
+  at ff, setup at -0.035 ns on the `scan_in[5]` budget, 117 pins over the
+  transition limit (a scan path net of 482.9 fF behind a new hold buffer,
+  and core clock tree nets, which the ECO leaves to the balance) and the
+  clock transition at 35 `fifo.memory` pins.
+- `make signoff` with both ECO rounds has not yet run whole. Run m2, on a
+  fresh clone of commit 639bba6, built the flow in 133 min and stopped in
+  the first ECO round (the `test_mode` buffer was looked up on the wrong
+  net, fixed in c4c03dd). The rest of the recipe then ran from the same
+  folder on the fixed scripts: the first round, sign-off's extraction
+  (core clock spread 1.940 ns at ss, hold -0.881 ns) and the second round,
+  whose balance read 0.417 ns. Its sign-off had not finished when this was
+  written.
+- A setup repair inside the ECO can stop on GRT-0703 (runs r35 and m2); the
+  ECO keeps its edits and goes on, and the setup left is then not repaired.
+- Clock-trunk segments run on met1 or met2 more than 2 um from a pin (2,435
+  in r37, 1,409 in m1): the detailed router leaves the clock nets' met3 and
   met4 guides near pins.
 - Global routing leaves 132 of overflow, carried to detailed routing, which
   ends clean: at the macros' top pins and in the 60 um north channel.
@@ -144,25 +149,23 @@ Open, each with its figure above or in `signoff/pending`:
 - The global placer, started from the column seeds, diverged once with
   taller channels (run r23, first try); nothing yet checks a placement for
   divergence.
-- The clock balance adds about 850 delay cells in the flow and about 160 more
-  in the ECO, and the core clock's insertion delay is about 8.5 ns at the slow
-  corner (9.4 to 10 ns after the ECO).
+- The clock balance adds about 850 delay cells in the flow and about 150 to
+  230 more in each ECO round, and the core clock's insertion delay is about
+  8.5 ns at the slow corner after the flow, 10.4 ns after two ECO rounds
+  (r37) and 11.0 to 11.4 ns in m2's second round, against a 12.52 ns period.
 - The mutant bar holds only when sign-off proves mutant 1 (the lost reset of
   `zoom.last_pipe`) equivalent within its time limit. The CI runs of commits
   8c9f4ad and d1233d8 proved it and caught 26 of 30. Run m1 and two local CI
   runs, each beside a flow on the same machine, left it undecided and caught
   25. The other four survivors cannot be seen at the block's outputs under
   the specification's conditions, so no test within them can catch them.
-  Mutant 2 changes the phasor's rounding only on an exact
-  half, which no pair of table entries gives (every one of the 32 × 32 pairs
-  was checked, and the 4,096 rounded phases were simulated against a mutated
-  copy, in a study that is not part of the repository). Mutant 7 removes a saturation that the first butterfly never reaches
+  Mutant 2 changes the phasor's rounding only on an exact half, which no
+  pair of table entries gives (every one of the 32 × 32 pairs was checked,
+  and the 4,096 rounded phases were simulated against a mutated copy, in a
+  study that is not part of the repository). Mutant 7 removes a saturation
+  that the first butterfly never reaches
   after the block-floating-point shift. Mutant 23 matters only with 7 to 9
   words in the FIFO, which never fills. Mutant 29 adds reads past the last
   group whose data nothing uses. The control survivors 97 and 109 are of the
   same kind (a read pointer that is drained either way, idle reads of address
   0).
-- `make signoff` has run as one command from a clean checkout (m1, commit
-  3453a7f); it has not run since the ECO stage joined it. r32 is m1 through
-  `make eco`, and sign-off ran on it only for slack, clocks, electrical,
-  antenna, routing and LVS; DRC, mutants and the rest ran on m1.
