@@ -174,7 +174,8 @@ eco_summary balanced
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 # The resizer updates the incremental global routes as it edits, and in run
 # r35 a route without a segment at one of its pins stopped the setup repair
-# (GRT-0703). A repair that stops so keeps its edits, and the ECO goes on.
+# (GRT-0703). A repair that stops so keeps its edits, and the ECO goes on
+# unless they left a cell input undriven.
 if {[catch {repair_timing -setup -setup_margin 0.05 -verbose} message]} {
     puts "eco: setup repair stopped: $message"
 }
@@ -182,6 +183,13 @@ if {[catch {repair_timing -setup -setup_margin 0.05 -verbose} message]} {
 # is repaired with twice the flow's margin.
 if {[catch {repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -verbose} message]} {
     puts "eco: hold repair stopped: $message"
+}
+
+# A repair that stops halfway can leave a new buffer without its driver (run
+# m2: engine/wire11333/A), so the ECO fails on any undriven cell input.
+set undriven [eco_undriven_inputs]
+if {[llength $undriven]} {
+    error "eco: [llength $undriven] undriven cell inputs after the repairs: [lrange $undriven 0 9]"
 }
 eco_summary edited
 report_checks -path_delay max -digits 3

@@ -402,3 +402,25 @@ proc eco_repeat_slow_nets {reach buffer_cell} {
     }
     return $inserted
 }
+
+# cell inputs with no net, or on a net that nothing drives
+proc eco_undriven_inputs {} {
+    set undriven {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend undriven "[$inst getName]/[[$iterm getMTerm] getName]"
+            } elseif {[eco_driver $net] eq "NULL" && [llength [$net getBTerms]] == 0} {
+                lappend undriven "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $undriven
+}
