@@ -170,3 +170,47 @@ clock arriving 11.0 to 11.4 ns after its edge at ss. Its setup repair
 stopped on GRT-0703 and left -0.377 ns at ss before routing. The second
 round, the views and the sign-off of m2 had not finished when this record
 was written.
+
+A third round (r38)
+-------------------
+
+r38 is r37 through the ECO once more, on sign-off's extraction of r37
+(commit 803f1d7, 6 threads, 47 min to GDS). The timer read a spread of
+0.380 ns, so nothing was balanced, and the round changed 71 cells. Sign-off
+(slack, clocks, electrical, antenna, routing, LVS and parasitics only) and
+the own checks on r38:
+
+=========================  ============================  ============================
+check                      r37                           r38
+=========================  ============================  ============================
+setup at ss                -0.035 ns, 2 endpoints        -0.019 ns, 2 endpoints
+                                                         (``scan_in[5]`` port budget)
+hold                       -0.012 ns at ff, 1 endpoint   met at every corner
+transition at ss           117 pins                      97 pins
+capacitance at ss          1 pin (482.9 fF)              2 pins (482 fF; an SRAM
+                                                         output at 29.8 fF)
+clock transition at tt     248.0 ps, 35 pins             227.1 ps, 35 pins
+core clock skew, ss / ff   0.486 / 0.263 ns              0.558 / 0.293 ns (pass)
+trunk failures             2,435                         2,404
+antenna, routing           pass                          pass
+scan shift                 pass                          pass
+DRC                        pass (``--only drc``)         not run
+=========================  ============================  ============================
+
+The 482 fF scan path net from ``xspec/reference_data_q[15]`` is still there:
+it is a long route to a hold buffer, which the ECO does not see as far loads.
+
+m2 sign-off
+-----------
+
+The second ECO round of m2 routed clean. ``signoff run`` in both modes at
+every corner on m2 (``build/signoff/full`` of the clone) failed ``structure``
+on one undriven input, ``engine/wire11333/A``: the setup repair that stopped
+on GRT-0703 had left a new buffer without its driver. It also showed setup
+at -0.484 ns at ss on 35 endpoints, which that stopped repair left, hold met
+at every corner, 97 pins over the transition limit, one SRAM output at
+27.69 fF and the clock transition at 42 pins. Bench, coverage, mutants (26
+of 30), gate-level simulation, equivalence, crossings, grid, power, IR drop,
+placement, routing, antenna and LVS passed. From commit 6dc47da the ECO fails
+on any undriven cell input after its repairs (``eco_undriven_inputs``, which
+finds ``engine/wire11333/A`` in m2 and nothing in r37).

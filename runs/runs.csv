@@ -34,3 +34,5 @@ r34,2026-12-25,f94b722,eco to GDS,-0.156,,-0.803,,0,,r32 through the ECO with to
 r35,2026-12-25,d3f5299,eco,,,,,,,r32 through the ECO without core clock buffers; balance 0.909 to 0.885 ns; stopped in setup repair on GRT-0703
 r36,2026-12-25,c4c03dd,eco route,,,,,,,r32 through the ECO; balance 0.885 ns at ss on sign-off's extraction; stopped in detailed routing for r37
 r37,2026-12-25,ef39d4f,eco to GDS,-0.035,,-0.012,,0,,r32 through the ECO with delay cells renamed in the SPEF; skew 0.486 ns ss 0.263 ns ff (pass); 117 slew and 1 capacitance pins; clock transition 35 pins; antenna routing LVS pass; scan shift pass (runs/r34_second_eco_round.rst)
+r38,2026-12-25,803f1d7,eco to GDS,-0.019,,,,0,,r37 through one more ECO round on sign-off's extraction of r37; hold met; skew 0.558 ns ss 0.293 ns ff (pass); 97 slew and 2 capacitance pins; clock transition 35 pins; scan shift pass (runs/r34_second_eco_round.rst)
+m2,2026-12-25,639bba6/ef39d4f,make signoff,-0.484,,,,0,,make signoff on a fresh clone of 639bba6; flow 133 min; first ECO round stopped on a script error (c4c03dd); the rest of the recipe ran from the same folder at ef39d4f; structure fails on an undriven buffer input after a stopped setup repair (runs/r34_second_eco_round.rst)

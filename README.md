@@ -9,20 +9,23 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![Routed layout, met1 to met4, run r37](runs/r37_layout.png)
+![Routed layout, met1 to met4, run r38](runs/r38_layout.png)
 
 The block is not signed off. `make signoff` has rebuilt it from a clean
 checkout to GDS and run the whole sign-off in both modes at every corner (run
-m1, commit 3453a7f, 3 h 28 min): 22 checks pass, among them DRC, LVS,
-routing, the power grid, IR drop, gate-level simulation on the final netlist
-and equivalence with the synthesised netlist. That run had no ECO stage.
-The ECO stage now repairs the routed database in two rounds, the second on
-sign-off's own extraction of the first. Run r37 is the second round on m1's
-first (r32): the core clock skew is 0.486 ns at ss and passes, hold misses
-by 0.012 ns on one endpoint at ff (0.416 ns on 39 endpoints in r32), setup
-by 0.035 ns on the `scan_in[5]` budget, and 117 pins remain over the
-transition limit. What is open is listed in `signoff/pending` and below.
-The layout above is r37.
+m1, commit 3453a7f, 3 h 28 min, before the ECO stage joined it): 22 checks
+pass, among them DRC, LVS, routing, the power grid, IR drop, gate-level
+simulation on the final netlist and equivalence with the synthesised
+netlist. The ECO stage now repairs the routed database in two rounds, the
+second on sign-off's own extraction of the first. The best routed database
+is r38, m1 through three ECO rounds (r32, r37, r38): hold is met at every
+corner, the core clock skew is 0.558 ns at ss and passes, setup misses by
+0.019 ns on the `scan_in[5]` budget, 97 pins remain over the transition
+limit and 35 clock pins over the clock transition limit. Run m2, `make
+signoff` with both ECO rounds from a fresh clone, fails `structure` on one
+undriven buffer input and setup by 0.484 ns, both left by a setup repair
+that stopped inside the ECO. What is open is listed in `signoff/pending`
+and below. The layout above is r38.
 
 RTL freeze: the RTL is frozen at commit 463246e. The first full pass called
 for no RTL change (setup is met and the open items are physical); a later RTL
@@ -39,21 +42,21 @@ change needs a reason from a report, a review or a failing test.
 | bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 34.4 s (45 to 50 s on a loaded machine) | sign-off `bench`, commit 463246e |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 when sign-off proves mutant 1 equivalent; 25 of 30 when it leaves that proof undecided (see Status) | sign-off `mutants`, CI on commits 8c9f4ad and d1233d8, run m1 |
 | coverage | 90% of lines and branches | pass (99.8% and 99.7% at 2b890b3) | sign-off `coverage` in CI, commit 153ac62 |
-| core clock setup, ss with derates | WNS at least 0 | +0.152 ns at ss (m1); −0.035 ns at ss on 2 endpoints, the `scan_in[5]` port budget (r37, miss) | sign-off `slack`, runs m1 and r37 |
-| hold, every corner | WNS at least 0 | −0.088 ns at tt (m1); −0.416 ns at ss on 39 endpoints (r32); −0.012 ns at ff on 1 endpoint (r37, miss) | sign-off `slack`, runs m1, r32 and r37 |
-| transition and capacitance | Liberty's and the grade's limits | 117 pins over 0.75 ns at ss and one scan path net of 482.9 fF (r37, miss); 299 and 15 in r32, 551 and 26 in m1 | sign-off `electrical`, runs m1, r32 and r37 |
-| clock transition | 150 ps at tt | 248.0 ps at 35 of 8,083 clock pins, `fifo.memory` (miss) | sign-off `clocks`, runs m1, r32 and r37 |
-| port register skew | 0.5 ns | met in r32 and r37; 0.629 ns on clk_core at ss in m1 | sign-off `clocks`, runs m1, r32 and r37 |
+| core clock setup, ss with derates | WNS at least 0 | +0.152 ns at ss (m1); −0.019 ns at ss on 2 endpoints, the `scan_in[5]` port budget (r38, miss); −0.484 ns on 35 endpoints (m2) | sign-off `slack`, runs m1, r38 and m2 |
+| hold, every corner | WNS at least 0 | met at every corner (r38 and m2); −0.416 ns at ss on 39 endpoints (r32), −0.088 ns at tt (m1) | sign-off `slack`, runs m1, r32, r38 and m2 |
+| transition and capacitance | Liberty's and the grade's limits | 97 pins over 0.75 ns at ss, a 482 fF scan path net and one SRAM output at 29.8 fF (r38, miss); 299 and 15 in r32, 551 and 26 in m1 | sign-off `electrical`, runs m1, r32 and r38 |
+| clock transition | 150 ps at tt | 227.1 ps at 35 of 8,083 clock pins, `fifo.memory` (r38, miss) | sign-off `clocks`, runs m1, r32 and r38 |
+| port register skew | 0.5 ns | met in r32, r37 and r38; 0.629 ns on clk_core at ss in m1 | sign-off `clocks`, runs m1 to r38 |
 | global-route overflow | 0 | 132 after 15 iterations, carried to detailed routing (miss) | run r26 |
 | detailed routing | no violation | 0 router violations; sign-off `routing` pass | runs r26, r27 |
-| antennas | none | none after the ECO's repair rounds; one net in m1 | sign-off `antenna`, runs m1, r32 and r37 |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, runs r27 and r37 |
+| antennas | none | none after the ECO's repair rounds; one net in m1 | sign-off `antenna`, runs m1, r32, r37, r38 and m2 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, runs r27, r37 and m2 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.04% VDD, 0.05% VSS (fed over the met5 pins) | sign-off `ir`, run r27 |
 | starting utilization | 45% | 15.2% (miss) | floorplan check, runs r23 and r27 |
 | aspect ratio | about 2 | 1.95 (3,419.3 × 1,749.6 µm) | `doc/specification.rst` |
-| core clock skew | 0.6 ns | 0.486 ns at ss, 0.263 ns at ff after the second ECO round (r37); 0.736 ns at ss after the first (r32), 1.376 ns before it (m1) | `make clock-checks`, runs m1, r32 and r37 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 2,435 segments on met1 or met2 beyond pin access (miss); every trunk has the rule | `make clock-checks`, run r37 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, runs m1, r32 and r37 |
+| core clock skew | 0.6 ns | 0.558 ns at ss, 0.293 ns at ff (r38); 0.486 and 0.263 ns (r37); 0.736 ns at ss after one ECO round (r32), 1.376 ns before it (m1) | `make clock-checks`, runs m1, r32, r37 and r38 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 2,404 segments on met1 or met2 beyond pin access (r38, miss); every trunk has the rule | `make clock-checks`, run r38 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, runs m1, r32, r37 and r38 |
 | reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
@@ -66,11 +69,16 @@ commit 3453a7f (verdict FAIL: mutants, antenna and record fail, and slack,
 clocks, electrical and goals are open). It measured 161.9 mW on the
 workload, 0.052% IR drop and 8.46 ns of core clock latency at ss. Figures
 marked r27 come from `signoff run --record` on run r27 (`runs/signoff.csv`).
-Figures marked r32 and r37 come from `signoff run --only` with slack,
-clocks, electrical, antenna, routing, LVS, parasitics (r37) and goals on
-those runs (no sign-off; DRC, power, IR drop and the rest did not run on
-them). r37 is r32 through the ECO of commit ef39d4f on sign-off's extraction
-of r32 (`runs/r34_second_eco_round.rst`).
+Figures marked r32, r37 and r38 come from `signoff run --only` with slack,
+clocks, electrical, antenna, routing, LVS (not finished on r38), parasitics
+and goals on those runs (no sign-off); DRC ran alone on r37 and passed, and
+power, IR drop and the rest did not run on them. r37 is r32 through the ECO
+of commit ef39d4f on sign-off's extraction of r32, and r38 is r37 through
+the ECO of commit 803f1d7 on sign-off's extraction of r37. m2 is `make
+signoff` on a fresh clone of commit 639bba6, finished from the same folder
+on the scripts of commit ef39d4f after its first ECO round stopped
+(`runs/r34_second_eco_round.rst`); its `signoff run` had not finished DRC
+when this was written.
 
 ## Using the repository
 
@@ -112,29 +120,30 @@ routing and antenna repair without violation, the hand-off views (`make
 views`, run r27), the first full sign-off run (`runs/r26_first_full_pass.rst`)
 `make signoff` from a clean checkout (run m1,
 `runs/m1_r30_clean_rebuild_and_balance.rst`) and the core clock skew after
-the second ECO round (run r37).
+the second and third ECO rounds (runs r37 and r38).
 
 Open, each with its figure above or in `signoff/pending`:
 
-- The ECO stage (`make eco`) repairs the routed database; a second round on
-  sign-off's extraction of the first (run r37,
-  `runs/r34_second_eco_round.rst`) leaves hold at -0.012 ns on one endpoint
-  at ff, setup at -0.035 ns on the `scan_in[5]` budget, 117 pins over the
-  transition limit (a scan path net of 482.9 fF behind a new hold buffer,
-  and core clock tree nets, which the ECO leaves to the balance) and the
-  clock transition at 35 `fifo.memory` pins.
-- `make signoff` with both ECO rounds has not yet run whole. Run m2, on a
-  fresh clone of commit 639bba6, built the flow in 133 min and stopped in
-  the first ECO round (the `test_mode` buffer was looked up on the wrong
-  net, fixed in c4c03dd). The rest of the recipe then ran from the same
-  folder on the fixed scripts: the first round, sign-off's extraction
-  (core clock spread 1.940 ns at ss, hold -0.881 ns) and the second round,
-  whose balance read 0.417 ns. Its sign-off had not finished when this was
-  written.
-- A setup repair inside the ECO can stop on GRT-0703 (runs r35 and m2); the
-  ECO keeps its edits and goes on, and the setup left is then not repaired.
-- Clock-trunk segments run on met1 or met2 more than 2 um from a pin (2,435
-  in r37, 1,409 in m1): the detailed router leaves the clock nets' met3 and
+- The ECO stage (`make eco`) repairs the routed database. After three
+  rounds (run r38, `runs/r34_second_eco_round.rst`) setup misses by 0.019 ns
+  on the `scan_in[5]` budget, 97 pins are over the transition limit (a scan
+  path net of 482 fF behind a hold buffer, and core clock tree nets, which
+  the ECO leaves to the balance) and 35 `fifo.memory` clock pins over the
+  clock transition limit.
+- `make signoff` with both ECO rounds ran as run m2: the flow from a fresh
+  clone of commit 639bba6 in 133 min, then the ECO rounds, views and
+  sign-off from the same folder on the scripts of commit ef39d4f, after the
+  first ECO round stopped on a script error (fixed in c4c03dd). Its sign-off
+  fails `structure` (one undriven buffer input) and misses setup by 0.484 ns
+  on 35 endpoints, both from a setup repair that stopped inside the ECO;
+  hold is met, and bench, coverage, mutants, gate-level simulation,
+  equivalence, crossings, grid, power, IR drop, routing, antenna and LVS
+  pass.
+- A setup repair inside the ECO can stop on GRT-0703 (runs r35 and m2). The
+  ECO keeps its edits and goes on, and fails since commit 6dc47da if they
+  left a cell input undriven; the setup left is then not repaired.
+- Clock-trunk segments run on met1 or met2 more than 2 um from a pin (2,404
+  in r38, 1,409 in m1): the detailed router leaves the clock nets' met3 and
   met4 guides near pins.
 - Global routing leaves 132 of overflow, carried to detailed routing, which
   ends clean: at the macros' top pins and in the 60 um north channel.
@@ -152,7 +161,8 @@ Open, each with its figure above or in `signoff/pending`:
 - The clock balance adds about 850 delay cells in the flow and about 150 to
   230 more in each ECO round, and the core clock's insertion delay is about
   8.5 ns at the slow corner after the flow, 10.4 ns after two ECO rounds
-  (r37) and 11.0 to 11.4 ns in m2's second round, against a 12.52 ns period.
+  (r37, r38) and 11.0 to 11.4 ns in m2's second round, against a 12.52 ns
+  period.
 - The mutant bar holds only when sign-off proves mutant 1 (the lost reset of
   `zoom.last_pipe`) equivalent within its time limit. The CI runs of commits
   8c9f4ad and d1233d8 proved it and caught 26 of 30. Run m1 and two local CI
