@@ -259,22 +259,23 @@ mutants:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early-$(RUN)
 
-# Sign-off: the whole flow from a clean run folder to GDS, two ECO rounds (the
-# second on sign-off's own extraction of the first), the sign-off command in
-# both modes at every corner, then the project's own checks. Every
+# Sign-off: the whole flow from a clean run folder to GDS, one ECO round on
+# sign-off's own extraction of the routed flow output (an ECO on the flow's
+# extraction balanced the clock against figures 1 ns off, run m2), the
+# sign-off command in both modes at every corner, writing its figures to
+# runs/signoff.csv, then the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails at the end
 # if any failed and is not listed in signoff/pending.
 signoff:
 	rm -rf $(FLOW_BUILD)/routed $(FLOW_BUILD)/repaired $(FLOW_BUILD)/main
 	$(MAKE) finish RUN=routed
-	$(MAKE) eco RUN=repaired ECO_FROM=routed
-	ln -sfn repaired $(FLOW_BUILD)/main
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/repaired
+	ln -sfn routed $(FLOW_BUILD)/main
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/routed
 	rm -f $(FLOW_BUILD)/main
-	$(MAKE) eco RUN=main ECO_FROM=repaired ECO_PARASITICS=build/signoff/repaired/parasitics
+	$(MAKE) eco RUN=main ECO_FROM=routed ECO_PARASITICS=build/signoff/routed/parasitics
 	$(MAKE) views RUN=main
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full || status=1; \
 	$(MAKE) clock-checks RUN=main || $(call listed_miss,clock-checks) || status=1; \
 	$(MAKE) clock-checks-bad RUN=main || status=1; \
 	$(MAKE) scan-shift RUN=main || $(call listed_miss,scan-shift) || status=1; \

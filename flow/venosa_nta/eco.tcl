@@ -172,11 +172,13 @@ if {$spread > 0.5} {
 }
 eco_summary balanced
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
-# The resizer updates the incremental global routes as it edits, and in run
-# r35 a route without a segment at one of its pins stopped the setup repair
-# (GRT-0703). A repair that stops so keeps its edits, and the ECO goes on
+# The resizer updates the incremental global routes as it edits. Removing a
+# buffer merges the routes of its two nets, and where the merged route has no
+# segment ending at a pin the router stops (GRT-0703: runs r35 and m2, each
+# time just after a buffer removal), so the setup repair removes no buffers.
+# A repair that stops all the same keeps its edits, and the ECO goes on
 # unless they left a cell input undriven.
-if {[catch {repair_timing -setup -setup_margin 0.05 -verbose} message]} {
+if {[catch {repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose} message]} {
     puts "eco: setup repair stopped: $message"
 }
 # Routing afresh moves the trunks' arrivals by tens of picoseconds, so hold
