@@ -155,7 +155,7 @@ clock-checks-bad:
 # hand-off views of the routed block, one corner per session
 VIEW_DIR := build/views
 views:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		$(CHECK_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEW_DIR) $(OPENROAD) flow/venosa_nta/views.tcl \
 			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done

@@ -1,8 +1,11 @@
 # Post clock tree hook
 
-# Balance the core clock's branches.
+# Hang the clock gates high in the root tree, then balance the core clock's
+# branches.
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
+hoist_gates 16 1300 0.4
 balance_tree 0.12 3 {*}$::balance_cells
 
 # Give every trunk net the grade's double-width rule.

@@ -35,5 +35,10 @@ foreach port {clk_core clk_demod hclk} {
     $buffer setPlacementStatus PLACED
     puts "clock roots: ${port}_root_buffer at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
+
+# strong clock gates among their registers (clock_gates.tcl)
+source [file join [file dirname [info script]] clock_gates.tcl]
+gates_to_registers 16
+
 global_connect
 detailed_placement

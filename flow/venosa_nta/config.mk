@@ -88,8 +88,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # and the branches are balanced after the tree by clock_balance.tcl.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_roots.tcl
 # The builder's own rules (double spacing on every layer at the roots) are
-# left off: clock.tcl gives the trunks the grade's rule.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0 -no_insertion_delay -apply_ndr none
+# left off: clock.tcl gives the trunks the grade's rule. The H-tree splits
+# the sinks as if they were even, and half the core is SRAM: a looser split
+# took the root tree nets over 1.2 mm from 13 to 6 (study x9).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0 -no_insertion_delay -apply_ndr none -clustering_unbalance_ratio 0.9
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05

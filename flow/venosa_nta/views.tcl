@@ -1,10 +1,10 @@
 # Hand-off views
 
-# Writes one corner's timing view in a session of its own (VIEW_CORNER slow
-# or fast), since with both corners loaded the fast view takes the slow
-# clock-to-output times. The slow session also writes the abstract, the
-# netlist and the SDC. FLOW_RESULTS names the run's results folder and
-# VIEW_DIR the output folder.
+# Writes one corner's timing view in a session of its own (VIEW_CORNER slow,
+# typical or fast, sign-off's ss, tt and ff), since with several corners
+# loaded the fast view takes the slow clock-to-output times. The slow
+# session also writes the abstract, the netlist and the SDC. FLOW_RESULTS
+# names the run's results folder and VIEW_DIR the output folder.
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set results $::env(FLOW_RESULTS)
@@ -12,7 +12,8 @@ file mkdir $views
 
 # read the routed block at one corner
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
+set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib typical sky130_fd_sc_hd__tt_025C_1v80.lib
+    fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
 read_liberty $kit_lib/$corner_lib
 read_liberty [file join $::env(PROJECT_ROOT) build flow grade sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
 read_db [file join $results 6_final.odb]
