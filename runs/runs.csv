@@ -36,3 +36,9 @@ r36,2026-12-25,c4c03dd,eco route,,,,,,,r32 through the ECO; balance 0.885 ns at 
 r37,2026-12-25,ef39d4f,eco to GDS,-0.035,,-0.012,,0,,r32 through the ECO with delay cells renamed in the SPEF; skew 0.486 ns ss 0.263 ns ff (pass); 117 slew and 1 capacitance pins; clock transition 35 pins; antenna routing LVS pass; scan shift pass (runs/r34_second_eco_round.rst)
 r38,2026-12-25,803f1d7,eco to GDS,-0.019,,,,0,,r37 through one more ECO round on sign-off's extraction of r37; hold met; skew 0.558 ns ss 0.293 ns ff (pass); 97 slew and 2 capacitance pins; clock transition 35 pins; scan shift pass (runs/r34_second_eco_round.rst)
 m2,2026-12-25,639bba6/ef39d4f,make signoff,-0.484,,,,0,,make signoff on a fresh clone of 639bba6; flow 133 min; first ECO round stopped on a script error (c4c03dd); the rest of the recipe ran from the same folder at ef39d4f; structure fails on an undriven buffer input after a stopped setup repair (runs/r34_second_eco_round.rst)
+x1,2026-12-25,a080749,clock tree,,,,,,,r38's placement through the tree step only; probe: ungated registers 4.19-5.23 ns at ss; the three large gated branches 8.8-9.2 ns (runs/x14_clock_gate_hoist.rst)
+x8,2026-12-25,a080749+,clock tree,,,,,,,x1 with every clock gate sdlclkp_4 and large gates among their registers; 749 delay cells; arrivals 7.44-7.84 ns (r38: 889; 9.29-9.78 ns) (runs/x14_clock_gate_hoist.rst)
+x14,2026-12-25,a080749+,clock tree,,,,,,,x8 with 28 clock gates hung from the upper root tree; 209 delay cells; arrivals 6.53-6.92 ns; hold 1109 endpoints before repair (r38: 2226) (runs/x14_clock_gate_hoist.rst)
+x18,2026-12-25,a080749+,clock tree,,,,,,,x14 with a buffer beside each source and -clustering_unbalance_ratio 0.9; 70 delay cells; arrivals 5.63-6.02 ns; hold 905 endpoints before repair (runs/x14_clock_gate_hoist.rst)
+h1,2026-12-25,8bef5e6,global route,0.006,,,170,,,the flow of 8bef5e6 (clock gates hung from the upper root tree) from r38's placement; 104 delay cells; core clock 6.04-6.37 ns at ss after the tree step (m3: 889; 9.29-9.78 ns); setup and hold repair met at global route (runs/x14_clock_gate_hoist.rst)
+m3,2026-12-25,a080749,make signoff,-0.167,,-0.142,136,0,,make signoff in one command from a fresh clone (11 threads; 3 h 58 min): flow; one ECO round on sign-off's extraction; views; signoff run --record (23 pass; structure and record failed on stale pending rows; slack clocks electrical goals open; DRC LVS pass); skew 0.661 ns ss (fail) 0.232 ff; trunk 1941; scan pass (runs/m3_make_signoff.rst)
