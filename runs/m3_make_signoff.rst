@@ -166,8 +166,9 @@ core clock skew 0.797 ns at ss (fail; earliest 10.510 ns at
 What follows
 ------------
 
-Commit 8bef5e6 (after m3) hangs the clock gates from the upper root tree:
-at the tree step 104 delay cells instead of 889 and about 3.4 ns less
-insertion delay, judged through global routing (run h1). The next ``make signoff``
-runs it. The fifo clock buffer by groups, and the SRAM outputs' margin, go
-into the ECO.
+Commit 8bef5e6 (after m3) hangs the clock gates from the upper root tree: at
+the tree step 104 delay cells instead of 889 and about 3.4 ns less insertion
+delay, judged through global routing, and after detailed routing (run h1, no
+ECO) 0.607 ns of skew at ss against 1.139 ns. The next ``make signoff`` runs
+it. The fifo clock buffer by groups, and the SRAM outputs' margin, go into
+the ECO.

@@ -42,3 +42,4 @@ x14,2026-12-25,a080749+,clock tree,,,,,,,x8 with 28 clock gates hung from the up
 x18,2026-12-25,a080749+,clock tree,,,,,,,x14 with a buffer beside each source and -clustering_unbalance_ratio 0.9; 70 delay cells; arrivals 5.63-6.02 ns; hold 905 endpoints before repair (runs/x14_clock_gate_hoist.rst)
 h1,2026-12-25,8bef5e6,global route,0.006,,,170,,,the flow of 8bef5e6 (clock gates hung from the upper root tree) from r38's placement; 104 delay cells; core clock 6.04-6.37 ns at ss after the tree step (m3: 889; 9.29-9.78 ns); setup and hold repair met at global route (runs/x14_clock_gate_hoist.rst)
 m3,2026-12-25,a080749,make signoff,-0.167,,-0.142,136,0,,make signoff in one command from a fresh clone (11 threads; 3 h 58 min): flow; one ECO round on sign-off's extraction; views; signoff run --record (23 pass; structure and record failed on stale pending rows; slack clocks electrical goals open; DRC LVS pass); skew 0.661 ns ss (fail) 0.232 ff; trunk 1941; scan pass (runs/m3_make_signoff.rst)
+h1r,2026-12-25,8bef5e6,route,0.53,,,,0,,h1 through detailed routing and the flow finish (no ECO): core clock 5.38-5.99 ns at ss; skew 0.607 ns ss 0.223 ns ff (m3 routed: 8.22-9.36 ns; 1.139 and 0.530 ns); trunk failures 992 on 288 trunk nets (m3 routed: 1713 on 957) (runs/x14_clock_gate_hoist.rst)

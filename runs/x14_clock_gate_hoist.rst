@@ -126,9 +126,23 @@ hold repair at global route        389 endpoints; +0.039   82 endpoints, 82
 
 Routability is about the same (overflow 136 and 170, both carried to
 detailed routing as before), and timing repair at global route meets its
-margins in less than half the time (260 s against 599 s). h1 goes on to
-detailed routing in the background; ``make signoff`` has not run this
-commit, and its first run decides it.
+margins in less than half the time (260 s against 599 s).
+
+h1 then went through detailed routing (0 violations, 107 min at 4 threads)
+and the flow's finish. ``make clock-checks`` on it and on m3's routed flow
+output (``build/flow/routed`` of m3's clone, before the ECO round), both on
+the flow's own extraction::
+
+    m3 routed  trunk report: 957 trunk nets, 12420 segments (3611 pin access on met1 and met2), 1713 failing
+    m3 routed  clock skew: earliest 8.222 ns ... latest 9.361 ns: 1.139 ns at slow (FAIL), 0.530 ns at fast
+    h1         trunk report: 288 trunk nets, 11565 segments (1645 pin access on met1 and met2), 992 failing
+    h1         clock skew: earliest 5.379 ns ... latest 5.985 ns: 0.607 ns at slow (FAIL), 0.223 ns at fast
+
+The core clock arrives about 3.3 ns earlier, the skew at ss falls from
+1.139 to 0.607 ns before any ECO, and the trunk failures from 1,713 to 992.
+The flow's worst setup slack at ss is the same (+0.53 ns, +0.54 ns in m3's
+routed output). ``make signoff`` has not run this commit; its first run
+decides it.
 
 What is left
 ------------

@@ -33,8 +33,10 @@ layout above is m3.
 Commit 8bef5e6, after m3, hangs the clock gates from the upper root tree: at
 the tree step the core clock then arrives at 6.0 to 6.4 ns at ss with 104
 delay cells, against 9.3 to 9.8 ns with 889
-(`runs/x14_clock_gate_hoist.rst`). It has run to global routing only; `make
-signoff` has not run it yet.
+(`runs/x14_clock_gate_hoist.rst`). Routed without an ECO (run h1), it gives
+0.607 ns of core clock skew at ss against 1.139 ns for m3's routed flow
+output, and 992 trunk failures against 1,713; `make signoff` has not run it
+yet.
 
 RTL freeze: the RTL is frozen at commit 463246e. The first full pass and
 m3 called for no RTL change (the open items are physical and in the
@@ -144,7 +146,9 @@ Open, each with its figure above or in `signoff/pending`:
   hangs the gates from the upper root tree: at the tree step the balance
   then adds 104 delay cells instead of 889, and the core clock arrives at
   6.0 to 6.4 ns instead of 9.3 to 9.8 ns (runs x1 to x20 and h1,
-  `runs/x14_clock_gate_hoist.rst`). It has run to global routing only.
+  `runs/x14_clock_gate_hoist.rst`). Routed without an ECO (h1), the skew
+  at ss is 0.607 ns against 1.139 ns for m3's routed flow output, and the
+  trunk failures 992 against 1,713. `make signoff` has not run it.
 - Electrical: 126 pins over the transition limit at ss (antenna diodes,
   delay cells and buffers on core clock tree nets, and 31 signal pins), one
   SRAM output at 30.12 fF against 27.56 after the ECO's routing, and 35
