@@ -5,27 +5,24 @@
 # centre columns, and global routing overflowed over the centre macros (runs
 # u30 and m4: 26,926 and 15,382). Placement regions cannot hold them, since the
 # placer counts every fixed instance against each region (runs r5, r6, v25).
-# Move every cell of a unit that stands outside its column to a point across
-# the column at its own height, and let legalization spread them. Within 80 um
-# of the near edge they made a band that overflowed global routing (runs v25,
-# v27, v30). The strips are returned too: 119 of the 140 flip-flops of the
-# pass-through's second stage had left the east strip, most of them for the
-# engine column, and 43 of its output ports missed the transition limit (run
-# m7).
+# Move every cell of a centre column's unit that stands outside its column to
+# a point across the column at its own height, and let legalization spread
+# them. Within 80 um of the near edge they made a band that overflowed global
+# routing (runs v25, v27, v30). The strips' units are left where the placer
+# put them: returning them packed the pass-through's second stage into the east
+# strip and the south channel's east end, and the first global route overflowed
+# by 7,118 (run m8; probes a5 to a7: 6,918 with both strips, 5,647 with the
+# second stage alone, 198 with the west strip alone, 0 without, run a3).
 source [file join [file dirname [info script]] columns.tcl]
 
 global block
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [floorplan_setting FLOORPLAN_HALO]
-
-# Keep clear of the macro halos. A strip's outer side is the core's edge.
-set clear [expr {$halo + 2}]
 set spans {}
-foreach {column left_clear right_clear} [list west_strip 0 $clear west_centre $clear $clear \
-    east_centre $clear $clear east_strip $clear 0] {
+foreach column {west_centre east_centre} {
     lassign [lindex [dict get [venosa_outline] regions $column] 0] left bottom right top
-    dict set spans $column [list [expr {round(($left + $left_clear) * $dbu)}] [expr {round(($right - $right_clear) * $dbu)}]]
+    dict set spans $column [list [expr {round(($left + $halo + 2) * $dbu)}] [expr {round(($right - $halo - 2) * $dbu)}]]
 }
 
 expr {srand(7)}
