@@ -47,11 +47,13 @@ buffer inputs:
   the 135 output buffers stood with them: ``output378`` drives ``pt_out[0]``
   from x = 1,052 µm, 1,929 µm from its pin. The flow returned only the
   centre columns' units after global placement, and ``a3`` placed the stage
-  the same way (19 in the strip). The flow now returns the strips' units too
-  (``flow/venosa_nta/unit_columns.tcl``): in ``a4``, a placement of ``a3``'s
-  netlist, 175 west-strip and 140 east-strip cells were returned, and every
-  flip-flop of the second stage stood at x = 2,931.6 to 2,996.0 µm after
-  legalization, in the east strip or the south channel beside it.
+  the same way (19 in the strip). Commit 8dd4831 returned the strips' units
+  too (``flow/venosa_nta/unit_columns.tcl``): in ``a4``, a placement of
+  ``a3``'s netlist, 175 west-strip and 140 east-strip cells were returned,
+  and every flip-flop of the second stage stood at x = 2,931.6 to 2,996.0 µm
+  after legalization, in the east strip or the south channel beside it. That
+  return overflowed global routing by 7,118 in run ``m8`` and was taken out
+  again in commit 7a34b08 (``runs/m8_strip_return.rst``).
 * ``engine/butterfly1/_0419_``, a net of 324 µm between a ``nand2_8`` and an
   ``o21ai_0`` input, carries 14 antenna diodes and 0.901 pF in the SPEF
   (8,994 Ω): the router detoured it, each antenna round added a diode at the

@@ -72,3 +72,7 @@ a2,2026-12-26,79a150b+,global route (stopped),,,,377,,496494,clock pin gaps and 
 a3,2026-12-26,79a150b+,detailed route,-0.199,-1.779,-0.006,0,0,496494,clock pins kept 3 um from other pins; macro pin edges 0.1 um below a router cell boundary; engine column 380 um (3014.3x1572.3; 1.917); 113 and 130 cells returned; no overflow before or after the flow's repair; timing by make grt-report; detailed routing with the trunk rule at the layers' own spacing 42930 to 0 violations in 12 iterations (89 min at 4 threads); none after the two antenna rounds; trunk report 810 of 5185 segments off met3 and met4
 t1,2026-12-26,79a150b+,detailed route,,,,285,3,496494,m7's global routes with the trunk rule at the layers' own spacing (double width kept); detailed routing 41973 to 3 violations (clk_demod against smp_q[15]); trunk report 823 of 5416 segments off met3 and met4 against 1073 of 10347 in m7
 a4,2026-12-26,79a150b+,detailed placement,,,,,,496494,a3's synthesis with the strips' units returned after global placement as well: 113 west-centre, 130 engine, 175 west-strip and 140 east-strip cells returned; every flip-flop of the pass-through's second stage at x 2931.6 to 2996.0 um after legalization (19 of 140 in the east strip in a3)
+m8,2026-12-26,e5eac93,global route (stopped),,,,7118,,496494,make signoff of e5eac93 (flow of 8dd4831): the strips' units returned after global placement as well; first global route overflowed by 7118 (wire 5.74 m) in the south-east and south-west corners on pass-through nets; stopped in detailed routing (runs/m8_strip_return.rst)
+a5,2026-12-26,e5eac93+,global route (stopped),,,,6918,,496494,both strips returned; first stage into the west strip and the south channel's west end; second stage into the east strip and the channel's east end; wire 5.75 m (runs/m8_strip_return.rst)
+a6,2026-12-26,e5eac93+,global route (stopped),,,,5647,,496494,centre columns and the second stage alone into the east strip and the south channel's east end; wire 5.46 m (runs/m8_strip_return.rst)
+a7,2026-12-26,e5eac93+,global route (stopped),,,,198,,496494,centre columns and the west strip's units returned; second stage left where the placer put it; wire 4.96 m (runs/m8_strip_return.rst)

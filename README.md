@@ -46,13 +46,17 @@ free on both sides; the macro rows' pin edges lie just below a
 global-routing cell boundary; the engine column is 32 µm wider (no
 overflow, and detailed routing ended without a violation, a3); the clock trunks keep double width at the layers' own
 spacing (823 trunk segments off met3 and met4 against 1,073 on the same
-global routes, run t1, `runs/t1_trunk_spacing.rst`); the strips' units,
-among them the pass-through's second stage, return to their strips after
-global placement (run a4); every `scan_out` port has a buffer of its own;
-and an ECO round that fails counts as gaining nothing, so that the best
-round goes on. The three clock tree nets with 25 to 39 leaf buffers, the
-antenna diodes on the clock trunks, the skew inside the engine's datapath
-tree and the trunks' pin escapes have no fix yet.
+global routes, run t1, `runs/t1_trunk_spacing.rst`); every `scan_out` port
+has a buffer of its own; and an ECO round that fails counts as gaining
+nothing, so that the best round goes on. The flow of commit 8dd4831 also
+returned the strips' units after global placement, to bring the
+pass-through's second stage back to the east strip; its `make signoff` (run
+m8, commit e5eac93) overflowed the first global route by 7,118, and commit
+7a34b08 took that step out again (`runs/m8_strip_return.rst`). The 43
+`pt_out` transition misses and the `clk_demod` port register skew, the three
+clock tree nets with 25 to 39 leaf buffers, the antenna diodes on the clock
+trunks, the skew inside the engine's datapath tree and the trunks' pin
+escapes have no fix yet.
 
 The first floorplan (3,419.3 × 1,749.6 µm at 15.2%) went through a full
 sign-off in `make signoff` of commit a080749 (run m3, `runs/m3_make_signoff.rst`),
