@@ -843,7 +843,13 @@ column, and ``pps`` over the west strip. The sample port and the demodulator
 clock and reset stand on the west edge level with the two middle channels,
 the pass-through inputs on the west edge and its outputs on the east edge in
 the lowest 110 µm, one met3 track apart, and the test and scan pins on the
-south edge. Each clock pin takes the track nearest the middle of its band,
+south edge. After global placement each output port's buffer is moved to its
+pin (``flow/venosa_nta/port_buffers.tcl``), and the resizer buffers the wire
+from its register: the placer had left the pass-through's output buffers with
+the second stage's flip-flops, up to 1,929 µm from their pins, and 43
+``pt_out`` ports missed the transition limit (run ``m7``). The second stage
+itself stays where the placer puts it, since moving its 140 flip-flops to the
+east strip overflowed global routing (run ``m8``). Each clock pin takes the track nearest the middle of its band,
 and no other pin stands within 3 µm of it, so that the trunk's wire of double
 width leaves the pin clear of its neighbours. With the pins one
 track apart, the detailed router left eight spacing errors between
@@ -873,11 +879,19 @@ and SRAM clock pins, with its own latency balancing turned off, because its
 delay buffers overshot by up to 3 ns. The clock gates are sized to their
 strongest cell, placed among their registers and hung from the upper root
 tree behind a buffer of their own (``flow/venosa_nta/clock_gates.tcl``), so
-that the gated branches end with the free ones. Last,
+that the gated branches end with the free ones. Before that, every tree net
+whose loads are all clock buffers and number more than twelve is split by
+location into groups behind a 16x clock buffer each
+(``flow/venosa_nta/clock_split.tcl``): the builder's H-tree ended at nets
+with up to 39 leaf buffers, which reached 0.79 to 0.92 ns at ss once routed
+(run ``m7``), against the grade's 0.5 ns for a clock. Last,
 ``flow/venosa_nta/clock_balance.tcl`` walks the core clock tree from the
 sinks up and delays the early branches at each branch point with clock delay
 cells until every branch arrives within about 0.1 ns of the latest, at the
-slow corner with placement parasitics. At the 25% outline the core clock then
+slow corner with placement parasitics. It does the same for the demodulator
+clock first: with the builder's balancing off, its registers arrived 1.0 ns
+apart (run ``a3``), and sign-off allows its port registers, the
+pass-through's two stages among them, 0.5 ns from their mean. At the 25% outline the core clock then
 arrives at 4.82 to 5.20 ns at ss (run ``w3``; 5.28 to 5.69 ns in ``u25``). Every net from the clock port
 down to the last buffer that drives another tree buffer is a trunk net and
 gets a non-default rule of double width on met3 and met4, at the layers'

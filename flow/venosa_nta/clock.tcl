@@ -1,12 +1,14 @@
 # Post clock tree hook
 
-# Hang the clock gates high in the root tree, then balance the core clock's
-# branches.
+# Split the tree nets that drive too many buffers, hang the clock gates high
+# in the root tree, then balance the demodulator and core clocks' branches.
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
+split_tree_nets 12
 hoist_gates 16 1300 0.4
-balance_tree 0.12 3 {*}$::balance_cells
+balance_clocks 0.12 3
 
 # Give every trunk net the grade's double-width rule.
 source [file join [file dirname [info script]] clock_trunks.tcl]
@@ -28,5 +30,5 @@ repair_timing_helper
 detailed_placement
 
 # Balance again from the legal places of the tree cells.
-balance_tree 0.1 1 {*}$::balance_cells
+balance_clocks 0.1 1
 detailed_placement

@@ -16,13 +16,28 @@ proc refresh_timing {} {
     sta::find_timing_cmd 0
 }
 
-# clock pins of every register and SRAM on the clock
+# clock pins of every register on the clock, and of the SRAMs, which are on
+# the core clock
 proc balance_sinks {} {
     set sinks [all_registers -clock $::balance_clock -clock_pins]
-    foreach pin [get_pins -quiet -hierarchical */sram/clk*] {
-        lappend sinks $pin
+    if {$::balance_clock eq "clk_core"} {
+        foreach pin [get_pins -quiet -hierarchical */sram/clk*] {
+            lappend sinks $pin
+        }
     }
     return [lsort -unique $sinks]
+}
+
+# Balance the demodulator clock's tree, then the core clock's. The tree
+# builder's balancing is off for every clock, and the clk_demod registers
+# arrived 1.0 ns apart at ss with placement parasitics (run a3), the
+# pass-through's 280 among them; sign-off allows its port registers 0.5 ns
+# from their mean, and m7 missed it with 0.623 ns.
+proc balance_clocks {threshold rounds} {
+    foreach clock {clk_demod clk_core} {
+        set ::balance_clock $clock
+        balance_tree $threshold $rounds {*}$::balance_cells
+    }
 }
 
 proc sink_arrival {pin} {

@@ -169,18 +169,23 @@ proc refresh_timing {} {
     eco_refresh_parasitics
     sta::find_timing_cmd 0
 }
-set arrivals {}
-foreach pin [balance_sinks] {
-    lappend arrivals [sink_arrival $pin]
+# The demodulator clock is balanced the same way, for its port registers.
+foreach clock {clk_demod clk_core} {
+    set ::balance_clock $clock
+    set arrivals {}
+    foreach pin [balance_sinks] {
+        lappend arrivals [sink_arrival $pin]
+    }
+    set arrivals [lsort -real $arrivals]
+    set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    if {$spread > 0.5} {
+        puts [format "eco: %s spread %.3f ns, balancing" $clock $spread]
+        balance_tree 0.1 2 {*}$::balance_cells
+    } else {
+        puts [format "eco: %s spread %.3f ns, no balance" $clock $spread]
+    }
 }
-set arrivals [lsort -real $arrivals]
-set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-if {$spread > 0.5} {
-    puts [format "eco: clk_core spread %.3f ns, balancing" $spread]
-    balance_tree 0.1 2 {*}$::balance_cells
-} else {
-    puts [format "eco: clk_core spread %.3f ns, no balance" $spread]
-}
+set ::balance_clock clk_core
 eco_summary balanced
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 # The resizer updates the incremental global routes as it edits. Removing a

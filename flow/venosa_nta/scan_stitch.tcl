@@ -1,6 +1,7 @@
 # Scan chain stitching
 
 source [file join [file dirname [info script]] scan_plan.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 global block band apex facing
 set block [ord::get_db_block]
@@ -91,30 +92,6 @@ proc serpentine {instances start} {
         set descending [expr {!$descending}]
     }
     return $ordered
-}
-
-# The buffer that drives a port's net alone, or NULL.
-proc port_buffer {net} {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-        } else {
-            return NULL
-        }
-    }
-    if {[llength $drivers] != 1} {
-        return NULL
-    }
-    set instance [lindex $drivers 0]
-    set master [$instance getMaster]
-    set signals [lmap mterm [$master getMTerms] {
-        expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
-    }]
-    if {[lsort $signals] ne {A X}} {
-        return NULL
-    }
-    return $instance
 }
 
 # Remove a net that drives nothing, with the cells that drove only it, such as
