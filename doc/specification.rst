@@ -879,12 +879,14 @@ and SRAM clock pins, with its own latency balancing turned off, because its
 delay buffers overshot by up to 3 ns. The clock gates are sized to their
 strongest cell, placed among their registers and hung from the upper root
 tree behind a buffer of their own (``flow/venosa_nta/clock_gates.tcl``), so
-that the gated branches end with the free ones. Before that, every tree net
-whose loads are all clock buffers and number more than twelve is split by
-location into groups behind a 16x clock buffer each
-(``flow/venosa_nta/clock_split.tcl``): the builder's H-tree ended at nets
-with up to 39 leaf buffers, which reached 0.79 to 0.92 ns at ss once routed
-(run ``m7``), against the grade's 0.5 ns for a clock. Last,
+that the gated branches end with the free ones. The builder's H-tree ends at
+nets with up to 39 leaf buffers, which reached 0.79 to 0.92 ns at ss once
+routed (run ``m7``), against the grade's 0.5 ns for a clock. Splitting each
+tree net with more than twelve buffer loads by location, behind a 16x clock
+buffer a group, took the clock pins over 0.5 ns at global routing from 360 to
+78, but the added trunk nets overflowed global routing on met3 and met4 by
+126 to 231 (runs ``a8`` to ``a10``; 0 without the split, ``a11``), so the flow
+does not split them, and those nets stay open. Last,
 ``flow/venosa_nta/clock_balance.tcl`` walks the core clock tree from the
 sinks up and delays the early branches at each branch point with clock delay
 cells until every branch arrives within about 0.1 ns of the latest, at the

@@ -76,3 +76,6 @@ m8,2026-12-26,e5eac93,global route (stopped),,,,7118,,496494,make signoff of e5e
 a5,2026-12-26,e5eac93+,global route (stopped),,,,6918,,496494,both strips returned; first stage into the west strip and the south channel's west end; second stage into the east strip and the channel's east end; wire 5.75 m (runs/m8_strip_return.rst)
 a6,2026-12-26,e5eac93+,global route (stopped),,,,5647,,496494,centre columns and the second stage alone into the east strip and the south channel's east end; wire 5.46 m (runs/m8_strip_return.rst)
 a7,2026-12-26,e5eac93+,global route (stopped),,,,198,,496494,centre columns and the west strip's units returned; second stage left where the placer put it; wire 4.96 m (runs/m8_strip_return.rst)
+m9,2026-12-26,7a34b08,clock tree (stopped),,,,,,496494,make signoff of 7a34b08 (the strips' units no longer returned); stopped after its tree step for m10 which carries the port buffer move and the clock tree fixes
+a8,2026-12-26,e59ef22+,global route,-0.104,-0.386,0.048,141,,496494,output port buffers more than 20 um from their pins moved to them (160; 660 um on average); 13 tree nets with 15 to 37 buffer loads split into groups of at most 12 behind a clkbuf_16 (clock pins over 0.5 ns at ss by placement estimate 354 to 121; worst 0.942 to 0.717 ns against a3); overflow 6/51/84 on met2/met3/met4 with the 2D map clear but for the north edge at the AHB-Lite pins (runs/a8_port_buffers_clock.rst)
+a9,2026-12-26,e59ef22+,global route,-0.117,-0.262,0.035,126,,496494,a8's placement; clk_demod balanced like clk_core in the tree step (9 delay cells; register arrivals 2.936-4.143 to 3.850-4.121 ns at ss by placement estimate) (runs/a8_port_buffers_clock.rst)

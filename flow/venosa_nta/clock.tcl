@@ -1,12 +1,10 @@
 # Post clock tree hook
 
-# Split the tree nets that drive too many buffers, hang the clock gates high
-# in the root tree, then balance the demodulator and core clocks' branches.
+# Hang the clock gates high in the root tree, then balance the demodulator
+# and core clocks' branches.
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
-source [file join [file dirname [info script]] clock_split.tcl]
-split_tree_nets 12
 hoist_gates 16 1300 0.4
 balance_clocks 0.12 3
 
