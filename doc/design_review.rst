@@ -351,3 +351,25 @@ covers it.
        from the west-centre column instead overflowed the channel over the
        centre column (``a1``, 290).
      - Run ``a3``: no overflow at the first global route or after repair.
+   * - F15
+     - The tree builder's balancing is off for every clock, and only the
+       core clock was balanced after it: the ``clk_demod`` registers, the
+       pass-through's two stages among them, arrived 1.0 ns apart at ss by
+       placement estimate (``a3``), and ``m7`` missed the port register
+       bound (0.623 ns from the mean against 0.5).
+     - medium
+     - The demodulator clock is balanced by the same step as the core
+       clock, in the tree step and in each ECO round: 3.753 to 3.992 ns.
+     - Run ``a11``; the next full run's ``clocks`` check.
+   * - F16
+     - The plan puts the pass-through's second stage in the east strip, but
+       the placer spreads it over the die with its output buffers (``m7``:
+       ``pt_out[0]`` driven from 1,929 µm away, 43 ports over the
+       transition limit), and moving the stage back overflowed global
+       routing by 7,118 (``m8``).
+     - medium
+     - The second stage stays where the placer puts it; each output buffer
+       beyond 200 µm of its pin moves to it, and the resizer buffers the
+       wire from the register.
+     - Runs ``a5`` to ``a7`` and ``a10``; the next full run's
+       ``electrical`` check.

@@ -66,12 +66,12 @@ z3,2026-12-26,318bd3f+,global route (stopped),,,,101071,,496494,u25 outline at d
 z4,2026-12-26,318bd3f+,global placement (stopped),,,,,,496494,FFT banks' port 0 input registers counted with the engine; 5301 engine and 3251 west-centre cells returned; stopped
 z5,2026-12-26,318bd3f+,global route,-0.219,-3.123,0.035,376,,496494,initial density penalty 0.008; 300 engine and 42 west-centre cells returned; overflow at the engine column beside the middle-row banks' port 0 controls; timing by make grt-report
 z6,2026-12-26,d039235+,global route,,,,214,,496494,engine column 380 um (3014.3x1573.67; 25.3%) with the density penalty; 113 engine and 135 west-centre cells returned; what overflow is left lies at macro top-edge pins (capacity 0 or 1) and the east strip; not taken (1% more area for 71 of overflow against m7)
-m7,2026-12-26,d039235,signed off after ECO round 1,-0.436,-0.616,0.118,285,1,496494,make signoff with the placer's new start; detailed routing 46318 to 23 violations in 10 iterations; ECO round 1 on sign-off's extraction met hold at every corner (setup -0.436 ns on 2 endpoints); round 2 stopped on an assertion in the detailed router; sign-off of eco1: SIGNOFF FAIL, 22 passed, routing and drc on one spacing error, open slack clocks electrical goals; 362 transition pins at ss; skew 0.526 ns at ss; 1482 trunk segments off met3 and met4 (runs/m7_eco_rounds.rst)
+m7,2026-12-26,d039235,signed off after ECO round 1,-0.436,-0.616,0.118,285,1,496494,"make signoff with the placer's new start; detailed routing 46318 to 23 violations in 10 iterations; ECO round 1 on sign-off's extraction met hold at every corner (setup -0.436 ns on 2 endpoints); round 2 stopped on an assertion in the detailed router; sign-off of eco1: SIGNOFF FAIL, 22 passed, routing and drc on one spacing error, open slack clocks electrical goals; 362 transition pins at ss; skew 0.526 ns at ss; 1482 trunk segments off met3 and met4 (runs/m7_eco_rounds.rst)"
 a1,2026-12-26,79a150b+,global route (stopped),,,,290,,496494,clock pins kept 3 um from other pins; macro pin edges 0.1 um below a router cell boundary; engine column 380 um and west-centre 478 um; 494 west-centre and 60 engine cells returned; top-edge pin overflow gone; new overflow over the centre column's north-middle channel; stopped after the first global route
 a2,2026-12-26,79a150b+,global route (stopped),,,,377,,496494,clock pin gaps and pin edges as a1 with the columns of m7; 45 and 310 cells returned; top-edge pin overflow gone; engine column band at y 750 to 900 um carries most of it; stopped after the first global route
 a3,2026-12-26,79a150b+,detailed route,-0.199,-1.779,-0.006,0,0,496494,clock pins kept 3 um from other pins; macro pin edges 0.1 um below a router cell boundary; engine column 380 um (3014.3x1572.3; 1.917); 113 and 130 cells returned; no overflow before or after the flow's repair; timing by make grt-report; detailed routing with the trunk rule at the layers' own spacing 42930 to 0 violations in 12 iterations (89 min at 4 threads); none after the two antenna rounds; trunk report 810 of 5185 segments off met3 and met4
 t1,2026-12-26,79a150b+,detailed route,,,,285,3,496494,m7's global routes with the trunk rule at the layers' own spacing (double width kept); detailed routing 41973 to 3 violations (clk_demod against smp_q[15]); trunk report 823 of 5416 segments off met3 and met4 against 1073 of 10347 in m7
-a4,2026-12-26,79a150b+,detailed placement,,,,,,496494,a3's synthesis with the strips' units returned after global placement as well: 113 west-centre, 130 engine, 175 west-strip and 140 east-strip cells returned; every flip-flop of the pass-through's second stage at x 2931.6 to 2996.0 um after legalization (19 of 140 in the east strip in a3)
+a4,2026-12-26,79a150b+,detailed placement,,,,,,496494,"a3's synthesis with the strips' units returned after global placement as well: 113 west-centre, 130 engine, 175 west-strip and 140 east-strip cells returned; every flip-flop of the pass-through's second stage at x 2931.6 to 2996.0 um after legalization (19 of 140 in the east strip in a3)"
 m8,2026-12-26,e5eac93,global route (stopped),,,,7118,,496494,make signoff of e5eac93 (flow of 8dd4831): the strips' units returned after global placement as well; first global route overflowed by 7118 (wire 5.74 m) in the south-east and south-west corners on pass-through nets; stopped in detailed routing (runs/m8_strip_return.rst)
 a5,2026-12-26,e5eac93+,global route (stopped),,,,6918,,496494,both strips returned; first stage into the west strip and the south channel's west end; second stage into the east strip and the channel's east end; wire 5.75 m (runs/m8_strip_return.rst)
 a6,2026-12-26,e5eac93+,global route (stopped),,,,5647,,496494,centre columns and the second stage alone into the east strip and the south channel's east end; wire 5.46 m (runs/m8_strip_return.rst)
@@ -79,3 +79,6 @@ a7,2026-12-26,e5eac93+,global route (stopped),,,,198,,496494,centre columns and 
 m9,2026-12-26,7a34b08,clock tree (stopped),,,,,,496494,make signoff of 7a34b08 (the strips' units no longer returned); stopped after its tree step for m10 which carries the port buffer move and the clock tree fixes
 a8,2026-12-26,e59ef22+,global route,-0.104,-0.386,0.048,141,,496494,output port buffers more than 20 um from their pins moved to them (160; 660 um on average); 13 tree nets with 15 to 37 buffer loads split into groups of at most 12 behind a clkbuf_16 (clock pins over 0.5 ns at ss by placement estimate 354 to 121; worst 0.942 to 0.717 ns against a3); overflow 6/51/84 on met2/met3/met4 with the 2D map clear but for the north edge at the AHB-Lite pins (runs/a8_port_buffers_clock.rst)
 a9,2026-12-26,e59ef22+,global route,-0.117,-0.262,0.035,126,,496494,a8's placement; clk_demod balanced like clk_core in the tree step (9 delay cells; register arrivals 2.936-4.143 to 3.850-4.121 ns at ss by placement estimate) (runs/a8_port_buffers_clock.rst)
+a10,2026-12-26,e59ef22+,global route,-0.106,-0.415,0.026,231,,496494,as a9 from synthesis with the output port buffers moved only beyond 200 um (99 pt_out buffers; 1006 um on average); worst pt_out transition at global routing 0.550 ns against 0.751 in a3; clock pins over 0.5 ns at global routing 78 against 360 in a3; overflow 1/140/90 on met2/met3/met4 (runs/a8_port_buffers_clock.rst)
+m10,2026-12-26,f858356,clock tree (stopped),,,,,,496494,make signoff of f858356 (port buffers; the split; clk_demod balance); its placement equals a10's (same database checksums); stopped after its tree step once a11 routed without overflow
+a11,2026-12-26,f858356+,global route,-0.226,-0.259,0.028,0,,496494,a10's placement without the split (the flow of c863034; make signoff m11 has the same placement checksums); 280 trunk nets; no overflow; clk_demod register arrivals 3.753-3.992 ns at ss by placement estimate (runs/a8_port_buffers_clock.rst)

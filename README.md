@@ -52,11 +52,19 @@ nothing, so that the best round goes on. The flow of commit 8dd4831 also
 returned the strips' units after global placement, to bring the
 pass-through's second stage back to the east strip; its `make signoff` (run
 m8, commit e5eac93) overflowed the first global route by 7,118, and commit
-7a34b08 took that step out again (`runs/m8_strip_return.rst`). The 43
-`pt_out` transition misses and the `clk_demod` port register skew, the three
-clock tree nets with 25 to 39 leaf buffers, the antenna diodes on the clock
-trunks, the skew inside the engine's datapath tree and the trunks' pin
-escapes have no fix yet.
+7a34b08 took that step out again (`runs/m8_strip_return.rst`). Instead,
+each output port's buffer that the placer left more than 200 µm from its pin
+is moved to it, so that the resizer buffers the wire from the second stage
+(99 `pt_out` buffers, 1,006 µm on average; worst `pt_out` transition at
+global routing 0.751 to 0.550 ns), and the `clk_demod` tree is balanced like
+the core clock's (its registers' arrivals at ss by placement estimate
+2.998 to 4.011 ns in a3, 3.753 to 3.992 ns in a11), both at global routing
+without overflow (run a11, `runs/a8_port_buffers_clock.rst`). Splitting the
+clock tree nets with 25 to 39 leaf buffers took the clock pins over 0.5 ns
+from 360 to 78 at global routing, but overflowed it by 126 to 231 (runs a8
+to a10), so the flow does not split them and those nets stay open, as do the
+antenna diodes on the clock trunks, the skew inside the engine's datapath
+tree and the trunks' pin escapes.
 
 The first floorplan (3,419.3 × 1,749.6 µm at 15.2%) went through a full
 sign-off in `make signoff` of commit a080749 (run m3, `runs/m3_make_signoff.rst`),
@@ -163,7 +171,7 @@ hand-off views (`make views`), `make signoff` in one command from a clean
 checkout to GDS and a complete sign-off report in both modes (run m3 on the
 first floorplan), with ECO rounds on sign-off's own extraction, and the
 floorplan study at the locked outline with its design review
-(`doc/design_review.rst`, rows F1 to F14).
+(`doc/design_review.rst`, rows F1 to F16).
 
 Open, each with its figure above or in `signoff/pending`:
 
