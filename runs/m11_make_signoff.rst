@@ -1,0 +1,49 @@
+Run m11: make signoff of c863034 (in progress when this record was written)
+==========================================================================
+
+``m11`` is ``make signoff`` on a fresh clone of commit c863034, at 11
+threads on cores 0 to 10 (``CPUS=0-10 NUM_CORES=11``), started at 12:53 on
+2026-12-26. Its flow is that of ``a11``: the present outline, the
+pass-through's output buffers moved to their pins, the demodulator clock
+balanced, no split of the tree nets. Its placement has the same database
+checksums as ``a10`` and ``a11``; its tree step differs in checksum from
+``a11``'s (11 threads against 4), and its global routing likewise ended
+without overflow. This record gives what the run had reached when this
+commit landed; the ECO rounds, sign-off, views and the own checks were
+still running.
+
+Global and detailed routing
+---------------------------
+
+First global route (flow log)::
+
+   Total          1300848        549337           42.23%             0 /  0 /  0
+
+Detailed routing (``5_2_route``, 63 minutes for the stage, the antenna
+rounds included): 43,484 violations after the first iteration, 0 after the
+tenth; the first antenna round's routing 1,015 to 0, the second 6 to 0.
+After the two rounds one net still broke the antenna rule
+(``engine/peak_search/unit1/_0360_``, met1 side area ratio 517.29 against
+400), where ``a3`` had none.
+
+Own trunk report on the routed database (before any ECO round): 284 trunk
+nets, 5,015 segments, 796 failing (``a3``: 810 of 5,185).
+
+On sign-off's extraction, before the ECO
+----------------------------------------
+
+``flow/venosa_nta/eco_rounds.sh``'s timing of the routed database::
+
+   eco check: slow setup -0.155 ns 7 failing, hold 0.222 ns 0 failing, 969 transition, 0 capacitance
+   eco check: typical setup 5.082 ns 0 failing, hold 0.052 ns 0 failing, 13 transition, 0 capacitance
+   eco check: fast setup 5.264 ns 0 failing, hold 0.054 ns 0 failing, 13 transition, 0 capacitance
+
+Hold is met at every corner before any ECO round (``m7`` needed its first
+round for it). Of the 969 transition pins at ss (own script on the ss
+SPEF), 836 are signal pins, 63 antenna diodes, 68 clock buffer inputs and
+two ports: ``test_mode`` at 4.49 ns (its net, which sign-off holds by case
+analysis in the functional mode, is repaired by the ECO with the case
+analysis lifted) and ``hrdata[16]`` at 0.76 ns. No ``pt_out`` port is over
+the limit (43 in ``m7`` after its first round, up to 2.32 ns). The clock
+buffer inputs over the limit are the leaf buffers of the overloaded H-tree
+nets (``clkbuf_leaf_70_clk_core_root/A`` and its neighbours at 0.95 ns).

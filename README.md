@@ -66,6 +66,16 @@ to a10), so the flow does not split them and those nets stay open, as do the
 antenna diodes on the clock trunks, the skew inside the engine's datapath
 tree and the trunks' pin escapes.
 
+Run m11, `make signoff` of commit c863034 (this flow), had routed without
+global-route overflow and without a detailed-routing violation when this
+commit landed. On sign-off's extraction before its ECO rounds, hold was met
+at every corner (+0.052 ns at tt at worst), setup was -0.155 ns at ss on 7
+endpoints, no `pt_out` port was over the transition limit, and 969 pins at
+ss were over it (836 signal pins, the `test_mode` net among them, 68 clock
+buffer inputs, 63 antenna diodes). Its ECO rounds, sign-off and own checks
+had not ended, so no figure in the table below comes from it
+(`runs/m11_make_signoff.rst`).
+
 The first floorplan (3,419.3 × 1,749.6 µm at 15.2%) went through a full
 sign-off in `make signoff` of commit a080749 (run m3, `runs/m3_make_signoff.rst`),
 which passed 23 checks and missed setup on the `scan_in[5]` port budget,
