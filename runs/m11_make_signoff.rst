@@ -1,5 +1,5 @@
 Run m11: make signoff of c863034 (in progress when this record was written)
-==========================================================================
+===========================================================================
 
 ``m11`` is ``make signoff`` on a fresh clone of commit c863034, at 11
 threads on cores 0 to 10 (``CPUS=0-10 NUM_CORES=11``), started at 12:53 on
@@ -47,3 +47,28 @@ analysis lifted) and ``hrdata[16]`` at 0.76 ns. No ``pt_out`` port is over
 the limit (43 in ``m7`` after its first round, up to 2.32 ns). The clock
 buffer inputs over the limit are the leaf buffers of the overloaded H-tree
 nets (``clkbuf_leaf_70_clk_core_root/A`` and its neighbours at 0.95 ns).
+
+ECO round 1
+-----------
+
+The round's own figures (``eco.log``, placement estimate for the nets it
+changed): the repair took the transition pins at ss from 969 to 75, with
+two repeaters on the ``test_mode`` net; the ``clk_demod`` spread on the
+extraction was 0.389 ns, under the 0.5 ns that starts a balance; the core
+clock's 0.807 ns was balanced; after the setup and hold repair, setup
++0.054 ns at ss and hold +0.100 ns at ff. It placed 885 new or resized
+cells, routed 2,040 nets again and the 271 trunk nets afresh, and after
+three antenna rounds no net broke the rule.
+
+On sign-off's extraction of ``eco1`` (``eco_rounds.sh``)::
+
+   eco check: slow setup -0.047 ns 2 failing, hold 0.190 ns 0 failing, 167 transition, 0 capacitance
+   eco check: typical setup 5.001 ns 0 failing, hold 0.096 ns 0 failing, 2 transition, 0 capacitance
+   eco check: fast setup 5.220 ns 0 failing, hold 0.088 ns 0 failing, 0 transition, 0 capacitance
+   eco rounds: round 1: setup miss 0.155 to 0.047 ns, hold miss 0.000 to 0.000 ns, next round
+
+Of the 167 transition pins at ss (own script), 83 are signal pins (worst
+``engine/twiddle_rom/_1672_/Y`` at 1.36 ns), 16 antenna diodes and the same
+68 clock buffer inputs as before the round; no port. ``m7`` after its first
+round: setup -0.436 ns, 362, 31 and 18 transition pins at ss, tt and ff, two
+capacitance pins. Round 2 had started when this commit landed.

@@ -72,8 +72,12 @@ commit landed. On sign-off's extraction before its ECO rounds, hold was met
 at every corner (+0.052 ns at tt at worst), setup was -0.155 ns at ss on 7
 endpoints, no `pt_out` port was over the transition limit, and 969 pins at
 ss were over it (836 signal pins, the `test_mode` net among them, 68 clock
-buffer inputs, 63 antenna diodes). Its ECO rounds, sign-off and own checks
-had not ended, so no figure in the table below comes from it
+buffer inputs, 63 antenna diodes). After its first ECO round, on sign-off's
+extraction: setup -0.047 ns at ss on 2 endpoints, hold +0.088 ns at ff at
+worst, 167, 2 and 0 transition pins at ss, tt and ff (83 signal pins, 16
+diodes and the 68 clock buffer inputs of the overloaded tree nets), no
+capacitance pin. Its second ECO round, sign-off and own checks had not
+ended, so no figure in the table below comes from it
 (`runs/m11_make_signoff.rst`).
 
 The first floorplan (3,419.3 × 1,749.6 µm at 15.2%) went through a full
