@@ -1,16 +1,15 @@
-Run m11: make signoff of c863034 (in progress when this record was written)
-===========================================================================
+Run m11: make signoff of c863034
+================================
 
 ``m11`` is ``make signoff`` on a fresh clone of commit c863034, at 11
 threads on cores 0 to 10 (``CPUS=0-10 NUM_CORES=11``), started at 12:53 on
-2026-12-26. Its flow is that of ``a11``: the present outline, the
+2026-12-26 and ended at 18:17. Its flow is that of ``a11``: the present outline, the
 pass-through's output buffers moved to their pins, the demodulator clock
 balanced, no split of the tree nets. Its placement has the same database
 checksums as ``a10`` and ``a11``; its tree step differs in checksum from
 ``a11``'s (11 threads against 4), and its global routing likewise ended
-without overflow. This record gives what the run had reached when this
-commit landed; the ECO rounds, sign-off, views and the own checks were
-still running.
+without overflow. Its later steps ran after the session's landing
+and are recorded here from the run's own folder.
 
 Global and detailed routing
 ---------------------------
@@ -71,4 +70,56 @@ Of the 167 transition pins at ss (own script), 83 are signal pins (worst
 ``engine/twiddle_rom/_1672_/Y`` at 1.36 ns), 16 antenna diodes and the same
 68 clock buffer inputs as before the round; no port. ``m7`` after its first
 round: setup -0.436 ns, 362, 31 and 18 transition pins at ss, tt and ff, two
-capacitance pins. Round 2 had started when this commit landed.
+capacitance pins. 
+ECO rounds 2 and 3
+------------------
+
+``build/eco_rounds.txt``::
+
+   2 eco1 eco2 | ... | ss -0.025/5 0.283/0 103 0 tt 4.920/0 0.150/0 0 0 ff 5.208/0 0.111/0 0 0 | setup miss 0.047 to 0.025 ns, hold miss 0.000 to 0.000 ns, next round
+   3 eco2 eco3 | ... | ss 0.077/0 0.310/0 102 0 tt 4.914/0 0.159/0 0 0 ff 5.207/0 0.111/0 0 0 | met at every corner, eco3 goes on
+
+No round failed. Three rounds took from 14:49 to 17:31.
+
+Sign-off of eco3
+----------------
+
+``signoff run signoff/venosa_nta.toml -j 8 --record``, both modes, every
+corner::
+
+   SIGNOFF FAIL venosa_nta (not signed off): 24 passed; failed: slack, clocks; open: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+* slack and clocks failed on one item each, ``pending/*``: "nothing fails
+  under the pending row venosa_nta:slack: remove the row", and likewise for
+  clocks. Every other item passed: setup +0.077 ns at ss, hold +0.111 ns at
+  ff (+0.310 at ss, +0.159 at tt); ``clk_demod`` port register skew 0.257 ns
+  against 0.5 with none of 314 over (``m7``: 0.623 ns); clock pin transition
+  at tt 146.91 ps against 150, none of 8,083 over (``m7``: 210.16 ps). The
+  two rows are taken out of ``signoff/pending``.
+* electrical (open, listed): 102 pins over 0.75 ns at ss in each mode, none
+  at tt or ff, no capacitance pin, every port buffered. By own script on the
+  ss SPEF: 68 leaf clock buffer inputs on two H-tree nets,
+  ``clknet_5_3__leaf_clk_core_root`` (41) and
+  ``clknet_5_13__leaf_clk_core_root`` (27); 30 signal pins, 25 of them in
+  ``engine/twiddle_rom`` (worst ``_1434_/A`` 1.267 ns); 4 antenna diodes.
+* goals (open, listed): the die area.
+* routing, drc (no violation), antenna, LVS, IR (0.05%), power (156.83 mW),
+  equivalence, gate-level simulation, crossings, bench, coverage, mutants
+  (86.7% and 90%) and the rest passed. The run wrote its figures to
+  ``runs/signoff.csv``.
+
+``make signoff`` ended with an error because ``signoff run`` failed on the
+two stale rows.
+
+Views and own checks
+--------------------
+
+* ``make views`` (beside sign-off) ended without error;
+  ``make model-compare``: PASS, 180 figures, 30 over tolerance with their
+  causes, 0 problems; ``make model-compare-bad`` failed as it must.
+* ``make scan-shift``: SCAN PASS; every bad copy was caught.
+* ``make clock-checks``: core clock skew 0.346 ns at ss and 0.195 ns at ff
+  (limit 0.6, pass); trunk report 1,121 of 5,946 segments off met3 and met4
+  (386 trunk nets; fail, listed).
+* ``make floorplan-check``: one item failed, the starting utilization
+  (24.4%, listed).

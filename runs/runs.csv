@@ -82,4 +82,4 @@ a9,2026-12-26,e59ef22+,global route,-0.117,-0.262,0.035,126,,496494,a8's placeme
 a10,2026-12-26,e59ef22+,global route,-0.106,-0.415,0.026,231,,496494,as a9 from synthesis with the output port buffers moved only beyond 200 um (99 pt_out buffers; 1006 um on average); worst pt_out transition at global routing 0.550 ns against 0.751 in a3; clock pins over 0.5 ns at global routing 78 against 360 in a3; overflow 1/140/90 on met2/met3/met4 (runs/a8_port_buffers_clock.rst)
 m10,2026-12-26,f858356,clock tree (stopped),,,,,,496494,make signoff of f858356 (port buffers; the split; clk_demod balance); its placement equals a10's (same database checksums); stopped after its tree step once a11 routed without overflow
 a11,2026-12-26,f858356+,global route,-0.226,-0.259,0.028,0,,496494,a10's placement without the split (the flow of c863034; make signoff m11 has the same placement checksums); 280 trunk nets; no overflow; clk_demod register arrivals 3.753-3.992 ns at ss by placement estimate (runs/a8_port_buffers_clock.rst)
-m11,2026-12-26,c863034,ECO round 2 (running),-0.047,,0.088,0,0,496494,make signoff of c863034 at 11 threads; global route without overflow; detailed routing 43484 to 0 in 10 iterations and 0 after two antenna rounds; before the ECO on sign-off's extraction: setup -0.155 ns at ss on 7 endpoints and hold met at every corner (+0.052 ns at tt at worst) with 969 transition pins at ss and no pt_out port over the limit; after ECO round 1: setup -0.047 ns at ss on 2 endpoints; hold +0.088 ns at ff at worst; 167/2/0 transition pins at ss/tt/ff; no capacitance pin; no antenna break; trunk report 796 of 5015 segments before the ECO (runs/m11_make_signoff.rst)
+m11,2026-12-26,c863034,signed off after ECO round 3,0.077,,0.111,0,0,496494,make signoff of c863034 at 11 threads (12:53 to 18:17); global route without overflow; detailed routing 43484 to 0; ECO rounds: setup -0.155/-0.047/-0.025/+0.077 ns at ss; hold met throughout; transition pins at ss 969/167/103/102; SIGNOFF FAIL with 24 passed: slack and clocks failed only on their stale pending rows; open electrical (102 pins at ss: 68 leaf clock buffer inputs on two H-tree nets; 30 signal; 4 diodes) and die area; clk_demod port skew 0.257 ns; clock pin transition 146.91 ps at tt; model-compare PASS; scan shift PASS; skew 0.346/0.195 ns; trunk report 1121 of 5946 (runs/m11_make_signoff.rst)

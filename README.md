@@ -66,18 +66,16 @@ to a10), so the flow does not split them and those nets stay open, as do the
 antenna diodes on the clock trunks, the skew inside the engine's datapath
 tree and the trunks' pin escapes.
 
-Run m11, `make signoff` of commit c863034 (this flow), had routed without
-global-route overflow and without a detailed-routing violation when this
-commit landed. On sign-off's extraction before its ECO rounds, hold was met
-at every corner (+0.052 ns at tt at worst), setup was -0.155 ns at ss on 7
-endpoints, no `pt_out` port was over the transition limit, and 969 pins at
-ss were over it (836 signal pins, the `test_mode` net among them, 68 clock
-buffer inputs, 63 antenna diodes). After its first ECO round, on sign-off's
-extraction: setup -0.047 ns at ss on 2 endpoints, hold +0.088 ns at ff at
-worst, 167, 2 and 0 transition pins at ss, tt and ff (83 signal pins, 16
-diodes and the 68 clock buffer inputs of the overloaded tree nets), no
-capacitance pin. Its second ECO round, sign-off and own checks had not
-ended, so no figure in the table below comes from it
+Run m11, `make signoff` of commit c863034 (this flow), routed without
+global-route overflow and without a detailed-routing violation, and met
+setup and hold at every corner after its third ECO round (+0.077 ns at ss,
++0.111 ns at ff). Its sign-off gave SIGNOFF FAIL with 24 checks passed:
+slack and clocks failed only because their rows in `signoff/pending` no
+longer matched a miss (the `clk_demod` port register skew was 0.257 ns and
+the clock pin transition 146.91 ps at tt), and those rows are gone; open
+are 102 transition pins at ss (68 leaf clock buffer inputs on two H-tree
+nets, 30 signal pins, 4 diodes) and the die area. The table below still
+gives m7's figures where m11 has not replaced them in it
 (`runs/m11_make_signoff.rst`).
 
 The first floorplan (3,419.3 × 1,749.6 µm at 15.2%) went through a full
