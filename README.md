@@ -9,7 +9,7 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![The block at its 25% outline after detailed routing, run m7 before its ECO rounds (the present outline has the engine column 32 µm wider): macros, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/m7_design.png)
+![The block after detailed routing and three ECO rounds, run m11 (commit c863034): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/m11_design.png)
 
 The block is not signed off. Its outline is 3,014.3 × 1,572.3 µm (aspect
 ratio 1.92) at 24.4% starting utilization: the 25% outline with the engine
