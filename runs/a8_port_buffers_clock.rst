@@ -116,6 +116,11 @@ Commit f858356 took all three steps, and its ``make signoff`` (``m10``) was
 stopped after its tree step once ``a11`` routed without overflow; commit
 c863034 keeps the port buffers (beyond 200 µm) and the ``clk_demod`` balance
 and leaves the split out. The clock tree nets with more than twelve buffer
-loads stay open in ``signoff/pending``; a split that adds no trunk net on
-met3 and met4 (for instance groups whose buffers stand where the net's own
-route passes) has not been tried.
+loads stay open in ``signoff/pending``. A later probe, ``a13``, split only
+the six nets over 24 buffer loads, two groups each (12 new nets), on an
+11-thread tree of the same placement: the first global route overflowed by
+220, so the overflow does not scale with the number of added nets, while
+both unsplit trees (``a11`` at 4 threads, ``m11`` at 11) routed without
+overflow. Where the split buffers land and how their pins are reached has
+not been examined; a split whose buffers stand at the driver has not been
+tried.

@@ -83,3 +83,4 @@ a10,2026-12-26,e59ef22+,global route,-0.106,-0.415,0.026,231,,496494,as a9 from 
 m10,2026-12-26,f858356,clock tree (stopped),,,,,,496494,make signoff of f858356 (port buffers; the split; clk_demod balance); its placement equals a10's (same database checksums); stopped after its tree step once a11 routed without overflow
 a11,2026-12-26,f858356+,global route,-0.226,-0.259,0.028,0,,496494,a10's placement without the split (the flow of c863034; make signoff m11 has the same placement checksums); 280 trunk nets; no overflow; clk_demod register arrivals 3.753-3.992 ns at ss by placement estimate (runs/a8_port_buffers_clock.rst)
 m11,2026-12-26,c863034,signed off after ECO round 3,0.077,,0.111,0,0,496494,make signoff of c863034 at 11 threads (12:53 to 18:17); global route without overflow; detailed routing 43484 to 0; ECO rounds: setup -0.155/-0.047/-0.025/+0.077 ns at ss; hold met throughout; transition pins at ss 969/167/103/102; SIGNOFF FAIL with 24 passed: slack and clocks failed only on their stale pending rows; open electrical (102 pins at ss: 68 leaf clock buffer inputs on two H-tree nets; 30 signal; 4 diodes) and die area; clk_demod port skew 0.257 ns; clock pin transition 146.91 ps at tt; model-compare PASS; scan shift PASS; skew 0.346/0.195 ns; trunk report 1121 of 5946 (runs/m11_make_signoff.rst)
+a13,2026-12-26,71662d8+,global route (stopped),,,,220,,496494,probe: a11's placement with an 11-thread tree and only the tree nets over 24 buffer loads split (6 nets in 2 groups each; 12 new nets); first global route overflowed by 220; stopped (runs/a8_port_buffers_clock.rst)
