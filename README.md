@@ -11,133 +11,101 @@ and an AHB-Lite slave.
 
 ![The block after detailed routing and three ECO rounds, run m11 (commit c863034): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/m11_design.png)
 
-The block is not signed off. Its outline is 3,014.3 × 1,572.3 µm (aspect
-ratio 1.92) at 24.4% starting utilization: the 25% outline with the engine
-column 32 µm wider, which global routing clears without overflow (run a3,
-`runs/a3_zero_overflow.rst`). The locked limits ask for 3,810,000 µm² at
-45%: three arrangements at that outline (runs f1, f2 and f3, with f1o as a
-diagnosis) failed placement or overflowed global routing by 109,214 to
-117,190, because the netlist's routing demand stays while the capacity
-outside the nine macros shrinks with the outline; sized up, the grid
-overflowed by 26,926 at 30.6%, 349 and 1,436 at 25.0% and 173 at 20.1%
-(runs u30, u25, w3, u20; `runs/u25_smallest_outline.rst`). The die area and
-the utilization are listed as open in `signoff/pending` with that cause, and
-the derivation is in `doc/specification.rst`.
+## Status
 
-The latest sign-off ran on run m7, `make signoff` of commit d039235 on the
-25% outline before the engine column was widened (2,982.3 × 1,573.67 µm),
-after its first ECO round: its second round stopped on an assertion in the
-detailed router, and the steps after the rounds were run again on the first
-round (`runs/m7_eco_rounds.rst`). `signoff run` in both modes at every
-corner gave SIGNOFF FAIL with 22 checks passed, LVS, antenna, IR drop,
-power, equivalence, gate-level simulation, crossings, bench, coverage and
-mutants among them. Routing and DRC failed on one met3 spacing error
-between `clk_demod` and `smp_q[15]`. Open are setup (-0.436 ns at ss on two
-endpoints, with 1.02 ns of clock skew inside the engine's datapath tree
-against the worst), 362 transition pins at ss, two capacitance pins, an
-unbuffered `scan_out[6]`, the `clk_demod` port register skew (0.623 ns) and
-eight clock pins at 210 ps at tt. Hold was met at every corner (+0.118 ns at
-ff). The record check failed because this continued run wrote no record, so
-`runs/signoff.csv` keeps the figures of m3.
+The block is not signed off. The figures below come from run m11, `make
+signoff` on a fresh clone of commit c863034 (`runs/m11_make_signoff.rst`).
+Since c863034 only the records and `signoff/pending` have changed, so the
+flow, RTL, constraints and sign-off configuration of this commit are those
+that m11 ran.
 
-The flow has since taken a fix for each cause that m7 showed, and none of
-them has been through `make signoff` yet: the clock pins stand with 3 µm
-free on both sides; the macro rows' pin edges lie just below a
-global-routing cell boundary; the engine column is 32 µm wider (no
-overflow, and detailed routing ended without a violation, a3); the clock trunks keep double width at the layers' own
-spacing (823 trunk segments off met3 and met4 against 1,073 on the same
-global routes, run t1, `runs/t1_trunk_spacing.rst`); every `scan_out` port
-has a buffer of its own; and an ECO round that fails counts as gaining
-nothing, so that the best round goes on. The flow of commit 8dd4831 also
-returned the strips' units after global placement, to bring the
-pass-through's second stage back to the east strip; its `make signoff` (run
-m8, commit e5eac93) overflowed the first global route by 7,118, and commit
-7a34b08 took that step out again (`runs/m8_strip_return.rst`). Instead,
-each output port's buffer that the placer left more than 200 µm from its pin
-is moved to it, so that the resizer buffers the wire from the second stage
-(99 `pt_out` buffers, 1,006 µm on average; worst `pt_out` transition at
-global routing 0.751 to 0.550 ns), and the `clk_demod` tree is balanced like
-the core clock's (its registers' arrivals at ss by placement estimate
-2.998 to 4.011 ns in a3, 3.753 to 3.992 ns in a11), both at global routing
-without overflow (run a11, `runs/a8_port_buffers_clock.rst`). Splitting the
-clock tree nets with 25 to 39 leaf buffers took the clock pins over 0.5 ns
-from 360 to 78 at global routing, but overflowed it by 126 to 231 (runs a8
-to a10), so the flow does not split them and those nets stay open, as do the
-antenna diodes on the clock trunks, the skew inside the engine's datapath
-tree and the trunks' pin escapes.
+m11 routed without global-route overflow and without a detailed-routing
+violation, and met setup and hold at ss, tt and ff with the grade's derates
+after its third ECO round. Its `signoff run` in both modes at every corner
+gave SIGNOFF FAIL with 24 checks passed. Slack and clocks failed only because
+their rows in `signoff/pending` no longer matched a miss, and those rows are
+gone. The electrical check (102 pins over the 0.75 ns transition limit at
+ss, none at tt or ff) and the die area are open and listed there.
+LVS, DRC, antennas, IR drop, power, equivalence,
+gate-level simulation, crossings, bench, coverage and mutants passed. The
+hand-off views were built from m11's final database and agree with the block
+(`make model-compare`), and the scan shift, the core clock skew and the
+four-state reset checks passed. The clock-trunk report and the floorplan
+check's utilization fail and are listed.
 
-Run m11, `make signoff` of commit c863034 (this flow), routed without
-global-route overflow and without a detailed-routing violation, and met
-setup and hold at every corner after its third ECO round (+0.077 ns at ss,
-+0.111 ns at ff). Its sign-off gave SIGNOFF FAIL with 24 checks passed:
-slack and clocks failed only because their rows in `signoff/pending` no
-longer matched a miss (the `clk_demod` port register skew was 0.257 ns and
-the clock pin transition 146.91 ps at tt), and those rows are gone; open
-are 102 transition pins at ss (68 leaf clock buffer inputs on two H-tree
-nets, 30 signal pins, 4 diodes) and the die area. The table below still
-gives m7's figures where m11 has not replaced them in it
-(`runs/m11_make_signoff.rst`).
+Open, each with its cause in `signoff/pending`:
 
-The first floorplan (3,419.3 × 1,749.6 µm at 15.2%) went through a full
-sign-off in `make signoff` of commit a080749 (run m3, `runs/m3_make_signoff.rst`),
-which passed 23 checks and missed setup on the `scan_in[5]` port budget,
-hold at three corners, 126 transition pins, one SRAM output's capacitance,
-35 `fifo.memory` clock pins at tt, the core clock skew (0.661 ns at ss) and
-1,941 clock-trunk segments.
+- Transition at ss: 68 leaf clock buffer inputs on two H-tree nets whose
+  drivers carry 41 and 27 leaf buffers, 30 signal pins (25 inside the
+  twiddle ROM, worst 1.267 ns) and 4 antenna diodes.
+- The outline: 4,739,384 µm² at 24.4% starting utilization against
+  3,810,000 µm² at 45%. Three arrangements at the locked outline failed
+  placement or overflowed global routing by about 110,000, and 24.4% is the
+  smallest outline that global routing clears (runs f1 to f3, f1o, u30, u25,
+  u20, a3; derivation in `doc/specification.rst`).
+- The clock-trunk report: 1,121 of 5,946 trunk segments leave met3 and met4
+  beyond pin access, most within 8 µm of a pin of their net.
+- The cell count is 68,197 against about 38,000 (full-precision complex
+  multipliers, the peak search's power units and fast adders).
+- Release 1.0 is not marked yet. It needs `make signoff` of the release
+  commit, recorded in `runs/`.
 
-Since m3, the scan chains run from the flop nearest each `scan_in` pin to the
-flop nearest its `scan_out` pin (the `scan_in[5]` miss came from a chain head
-4.6 mm from its pin), `make signoff` repeats ECO rounds on sign-off's own
-extraction until setup and hold are met at ss, tt and ff or a round gains
-nothing (at most three, each recorded), the clock gates hang from the upper
-root tree, the flip-flops that SRAM outputs drive move to their pins after
-global placement, and the flow stops when the global placer diverges (it did
-so once, run w1, on a real divergence).
-
-RTL freeze: the RTL is frozen at commit 463246e. The outline change called
-for no RTL change; a later RTL change needs a reason from a report, a review
-or a failing test.
+RTL freeze: the RTL is frozen at commit 463246e. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| forward transform and cross-spectrum | 13,000 cycles | 7,785 | bench `test=workload` |
-| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | bench `test=workload` |
-| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst` |
-| size | about 38,000 cells | 68,197 cells (miss) | sign-off `size`, runs m3 and m7 (68,206 at synthesis, run r21) |
-| bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 40 s in all within sign-off (m3); 34.4 s in CI at 463246e | sign-off `bench`, run m3 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (m7 and m3, and CI on 8c9f4ad, d1233d8 and 79a150b, where sign-off proved mutant 1 equivalent); 25 of 30 when it leaves that proof undecided (see Status) | sign-off `mutants`, runs m7 and m3 |
-| coverage | 90% of lines and branches | pass | sign-off `coverage`, run m3 and CI |
-| core clock setup, ss with derates | WNS at least 0 | −0.436 ns at ss on 2 endpoints, a multiplier carry chain in `engine/butterfly0` with 1.02 ns of clock skew against it (miss); −0.167 ns in m3 | sign-off `slack`, run m7 after ECO round 1 |
-| hold, every corner | WNS at least 0 | met: +0.327 ns at ss, +0.175 ns at tt, +0.118 ns at ff | sign-off `slack`, run m7 after ECO round 1 (`eco_check.tcl` for ss and tt) |
-| transition and capacitance | Liberty's and the grade's limits | 362 pins over 0.75 ns at ss, 31 at tt, 18 at ff: 43 `pt_out` ports, one detoured net with 14 antenna diodes (7.39 ns), three clock tree nets and a clock hoist net with 15 diodes; two capacitance pins (917 fF on the detoured net's driver, 146.8 fF against 138.3); `scan_out[6]` without a port buffer (miss) | sign-off `electrical`, run m7 after ECO round 1 |
-| clock transition | 150 ps at tt | 210.16 ps at 8 of 8,083 clock pins, `engine/peak_search` (miss); 282.65 ps at 35 `fifo.memory` pins in m3 | sign-off `clocks`, run m7 after ECO round 1 |
-| port register skew | 0.5 ns | 0.623 ns on `clk_demod`, 75 of 314 port registers over, the pass-through's second stage away from its strip (miss); 0.271 ns in m3 | sign-off `clocks`, run m7 after ECO round 1 |
-| global-route overflow | 0 | 0 at the present outline (a3); 285 in m7 on the 25% outline, 136 on the first floorplan (m3) | flow log, runs a3, m7 and m3 |
-| detailed routing | no violation | 1 met3 spacing error, `clk_demod` against `smp_q[15]` (miss); none at the present outline, with the clock pins apart, after the antenna rounds too (a3) | sign-off `routing` and `drc`, run m7 after ECO round 1; router log, run a3 |
-| antennas | none | none | sign-off `antenna`, runs m7 and m3 |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, runs m7 and m3 |
-| static IR drop | 3% per rail at 6 mW per SRAM | 0.05% VDD, 0.05% VSS (fed over the met5 pins) | sign-off `ir`, run m7 after ECO round 1 |
-| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed (runs f1 to f3, f1o) | floorplan check; `runs/u25_smallest_outline.rst`, `runs/a3_zero_overflow.rst` |
-| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | `tclsh flow/venosa_nta/outline.tcl die` at this commit; 1.90 in m7 |
-| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss); 4,693,158 µm² in m7 | the same; sign-off `goals`, run m7 |
-| core clock skew | 0.6 ns | 0.526 ns at ss, 0.245 ns at ff (met); 1.161 ns at ss before the ECO's balance, 0.661 ns at ss in m3 | `make clock-checks`, run m7 after ECO round 1 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 1,482 of 11,038 segments off met3 and met4 beyond pin access, after the ECO routed every trunk again (miss); 1,073 before the ECO; 810 of 5,185 at the present outline before any ECO (a3) and 823 on m7's global routes (t1), with the layers' own spacing; every trunk has the rule | `make clock-checks`, run m7; trunk report, runs a3 and t1 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run m3 |
+| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), run m11 |
+| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, run m11 |
+| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run m11 |
+| size | about 38,000 cells | 68,197 cells at synthesis (miss); sign-off's own limit (65,236 logic cells against 114,000) passes | sign-off `size`, run m11 |
+| bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 36.0 s of RTL simulation | sign-off `bench`, run m11 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutant 1 proved equivalent) and 18 of 20 (90%); 25 of 30 when the proof of mutant 1 is left undecided (see below) | sign-off `mutants`, run m11 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, run m11 |
+| core clock setup, ss with derates | WNS at least 0 | +0.077 ns (`sequencer/unit_abort` to `capture/stamp_word[22]`); −0.155 ns before the ECO rounds | sign-off `slack`, run m11 after ECO round 3 |
+| hold, every corner | WNS at least 0 | +0.310 ns at ss, +0.159 ns at tt, +0.111 ns at ff | sign-off `slack`, run m11 after ECO round 3 |
+| transition and capacitance | Liberty's and the grade's limits | 102 pins over 0.75 ns at ss, none at tt or ff: 68 leaf clock buffer inputs on two H-tree nets, 30 signal pins (worst `engine/twiddle_rom/_1434_/A` 1.267 ns), 4 diodes (miss); no capacitance pin; every port buffered; 969 pins at ss before the ECO rounds | sign-off `electrical`, run m11 after ECO round 3 |
+| clock transition | 150 ps at tt | 146.91 ps at `passthrough/data_out[12]`, 0 of 8,083 clock pins over | sign-off `clocks`, run m11 |
+| port register skew | 0.5 ns | 0.257 ns on `clk_demod` (314 port registers), 0.072 ns on `clk_core`, 0.062 ns on `hclk`, at ss | sign-off `clocks`, run m11 |
+| global-route overflow | 0 | 0 | flow log, run m11 |
+| detailed routing | no violation | none (43,484 after the first iteration, 0 after the tenth and after the antenna rounds) | sign-off `routing` and `drc`, run m11 |
+| antennas | none | none | sign-off `antenna`, run m11 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run m11 |
+| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run m11 |
+| power | no limit | 156.83 mW at the workload's activity (SRAMs 93.85 mW, clock network 21.89 mW) | sign-off `power`, run m11 |
+| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run m11; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
+| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run m11 |
+| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run m11 |
+| core clock skew | 0.6 ns | 0.346 ns at ss, 0.195 ns at ff | `make clock-checks`, run m11 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 1,121 of 5,946 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); 796 of 5,015 before them; every trunk net has the rule | `make clock-checks`, run m11 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run m11 |
+| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself | `make model-compare`, run m11 |
 | reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
-The figures marked m7 come from run m7: `make signoff` on a fresh clone of
-commit d039235, whose ECO rounds and later steps were run again from its
-routed database with the scripts of commit 79a150b, which changed nothing
-in the flow or the ECO (`runs/m7_eco_rounds.rst`); its `signoff run` wrote no
-record. The outline rows come from this commit, and a3 and t1 are runs of
-its flow at global and detailed routing (`runs/a3_zero_overflow.rst`,
-`runs/t1_trunk_spacing.rst`). The figures marked m3 come from `make signoff`
-on a fresh clone of commit a080749 (`runs/m3_make_signoff.rst`), which is
-what `runs/signoff.csv` holds. Runs r21 to r38 and m1 to m7 use the RTL of
-commit 463246e.
+The mutant bar holds only when sign-off proves mutant 1 (the lost reset of
+`zoom.last_pipe`) equivalent within its time limit, and no test can catch
+it: the zoom and the sequencer share one reset, the zoom stays idle for at
+least ten core cycles after any reset ends while every cycle shifts a zero
+into `last_pipe`, and `last_pipe` is read only in the streaming state, so
+its six stale bits are gone before the first read under every reset that
+the specification allows. A scratch bench that kept the stale bits and
+compared them at every read found no difference in ten runs. Run m11, run
+m3 and the CI runs of commits 8c9f4ad and d1233d8 proved it and caught 26
+of 30; run m1 and two local CI runs, each beside a flow on the same machine,
+left it undecided and caught 25. The other four survivors cannot be seen at
+the block's outputs under the specification's conditions, so no test within
+them can catch them. Mutant 2 changes the phasor's rounding only on an exact
+half, which no pair of table entries gives (every one of the 32 × 32 pairs
+was checked, and the 4,096 rounded phases were simulated against a mutated
+copy, in a study that is not part of the repository). Mutant 7 removes a
+saturation that the first butterfly never reaches after the
+block-floating-point shift. Mutant 23 matters only with 7 to 9 words in the
+FIFO, which never fills. Mutant 29 adds reads past the last group whose data
+nothing uses. The control survivors 97 and 109 are of the same kind (a read
+pointer that is drained either way, idle reads of address 0).
 
 ## Using the repository
 
@@ -172,68 +140,51 @@ ports and registers in `doc/interface.rst`, the design review in
 `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
 Run records are in `runs/`, and every open item is in `signoff/pending`.
 
-## Status
+## History
 
-Closed: the specification and floorplan, the bit-exact model and its cases,
-the full RTL (frozen at 463246e), the bench with ten runs, mutants and
-coverage in CI, the four-state reset check, the reset-crossing and zoom-lane
-checks, the constraints by mode, the grade script, scan insertion with eight
-chains stitched from the flop nearest each scan pin, the flow to GDS, the
-hand-off views (`make views`), `make signoff` in one command from a clean
-checkout to GDS and a complete sign-off report in both modes (run m3 on the
-first floorplan), with ECO rounds on sign-off's own extraction, and the
-floorplan study at the locked outline with its design review
-(`doc/design_review.rst`, rows F1 to F16).
+The first floorplan (3,419.3 × 1,749.6 µm at 15.2%) went through a full
+sign-off in `make signoff` of commit a080749 (run m3,
+`runs/m3_make_signoff.rst`), which passed 23 checks and missed setup on the
+`scan_in[5]` port budget, hold at three corners, 126 transition pins, one
+SRAM output's capacitance, 35 `fifo.memory` clock pins at tt, the core
+clock skew (0.661 ns at ss) and 1,941 clock-trunk segments. Since then the
+scan chains run from the flop nearest each `scan_in` pin to the flop nearest
+its `scan_out` pin, `make signoff` repeats ECO rounds on sign-off's own
+extraction until setup and hold are met or a round gains nothing (at most
+three, each recorded), the clock gates hang from the upper root tree, the
+flip-flops that SRAM outputs drive move to their pins after global
+placement, and the flow stops when the global placer diverges (run w1).
 
-Open, each with its figure above or in `signoff/pending`:
+The locked outline (3,810,000 µm² at 45%) was tried in three arrangements
+(runs f1, f2 and f3, with f1o as a diagnosis), which failed placement or
+overflowed global routing by 109,214 to 117,190, because the netlist's
+routing demand stays while the capacity outside the nine macros shrinks
+with the outline. Sized up, the grid overflowed by 26,926 at 30.6%, 349 and
+1,436 at 25.0% and 173 at 20.1% (runs u30, u25, w3, u20;
+`runs/u25_smallest_outline.rst`). The 25% outline with the engine column
+32 µm wider clears global routing without overflow (run a3,
+`runs/a3_zero_overflow.rst`) and is the present outline.
 
-- The outline: 4,739,384 µm² and 24.4% against 3,810,000 µm² and 45%. Three
-  arrangements at the locked outline failed placement or overflowed global
-  routing by about 110,000, and the outline search found 25% the smallest
-  that global routing nearly clears (runs f1 to f3, f1o, g1, u30, u25, u20);
-  with the engine column 32 µm wider it clears without overflow (a3).
-  Turning the residual memories by 90 degrees did not help and left about
-  140 detailed-routing errors a macro in a probe (`runs/f2_rotated_residuals.rst`).
-- Sign-off of run m7 after one ECO round (see above and the table): setup,
-  transition, capacitance, one port buffer, the `clk_demod` port register
-  skew, clock transition at tt, one spacing error, and the die area. The
-  fixes of the flow since m7 wait for the next `make signoff`. The clock
-  tree nets with 25 to 39 leaf buffers, the antenna diodes on clock trunks,
-  the skew inside the engine's datapath tree and the trunks' pin escapes
-  have no fix yet; most failing trunk segments lie within 8 µm of a pin of
-  their net, where the router drops from the trunk layers to a buffer pin,
-  and whether a pin fails does not depend on how many other trunk pins stand
-  near it (run t1).
-- The ECO's second round stopped on an assertion in the detailed router in
-  m7 (`GuideProcessor::genGuides`); the cause is not known, and the rounds
-  now go on with the best round before it.
-- Release 1.0 is not marked: it needs `make signoff` of the release commit
-  with the hand-off views built from its database. The views and their
-  comparison with the block ran on run m7's first ECO round, of the outline
-  before the engine column was widened, and `doc/integration.rst` gives and
-  names those figures.
-- The cell count is 68,197 against about 38,000. The full-precision complex
-  multipliers, the peak search's power units and the mapping's fast adders
-  are larger than planned.
-- The mutant bar holds only when sign-off proves mutant 1 (the lost reset of
-  `zoom.last_pipe`) equivalent within its time limit, and no test can catch
-  it: the zoom and the sequencer share one reset, the zoom stays idle for at
-  least ten core cycles after any reset ends while every cycle shifts a zero
-  into `last_pipe`, and `last_pipe` is read only in the streaming state, so
-  its six stale bits are gone before the first read under every reset that
-  the specification allows. A scratch bench that kept the stale bits and
-  compared them at every read found no difference in ten runs. The CI runs
-  of commits 8c9f4ad and d1233d8 and run m3 proved it and caught 26 of 30;
-  run m1 and two local CI runs, each beside a flow on the same machine,
-  left it undecided and caught 25. The other four survivors cannot be seen
-  at the block's outputs under the specification's conditions, so no test
-  within them can catch them. Mutant 2 changes the phasor's rounding only on
-  an exact half, which no pair of table entries gives (every one of the
-  32 × 32 pairs was checked, and the 4,096 rounded phases were simulated
-  against a mutated copy, in a study that is not part of the repository).
-  Mutant 7 removes a saturation that the first butterfly never reaches
-  after the block-floating-point shift. Mutant 23 matters only with 7 to 9
-  words in the FIFO, which never fills. Mutant 29 adds reads past the last
-  group whose data nothing uses. The control survivors 97 and 109 are of the
-  same kind (a read pointer that is drained either way, idle reads of address
-  0).
+Run m7, `make signoff` of commit d039235 on the 25% outline, stopped in its
+second ECO round on an assertion in the detailed router
+(`GuideProcessor::genGuides`, cause unknown, not seen since) and was signed
+off after its first round: setup −0.436 ns at ss, 362 transition pins at ss,
+two capacitance pins, one met3 spacing error, the `clk_demod` port register
+skew at 0.623 ns and eight clock pins at 210 ps at tt
+(`runs/m7_eco_rounds.rst`). The fixes that followed are the clock pins with
+3 µm free on both sides, the macro rows' pin edges below a global-routing
+cell boundary, the wider engine column, the trunks' double width at the
+layers' own spacing (run t1), a buffer for every `scan_out` port, a failed
+ECO round counted as gaining nothing, each output port buffer that the
+placer left more than 200 µm from its pin moved to it, and the `clk_demod`
+tree balanced like the core clock's (runs a8 to a11,
+`runs/a8_port_buffers_clock.rst`). Returning the strips' units after global
+placement overflowed run m8's first global route by 7,118 and was taken out
+again (`runs/m8_strip_return.rst`). Splitting the clock tree nets with many
+leaf buffers took the clock pins over 0.5 ns from 360 to 78 at global
+routing but overflowed it by 126 to 231 (runs a8 to a10, and 220 with only
+six nets split in a13), so the flow does not split them. Run m11 is the
+first `make signoff` with all of these fixes.
+
+Runs r21 to r38, m1 to m11 and the attempts since use the RTL of commit
+463246e. Every run has a row in `runs/runs.csv`.
