@@ -8,13 +8,14 @@ eight scan chains. The ports, registers and bus behaviour are described in
 *Venosa-NTA interface*, and the function, clocks and floorplan in
 *Venosa-NTA specification*.
 
-Every figure in these notes that comes from a layout is from run m7 after
-its first ECO round, or from the hand-off views written from it, unless
-another run is named. Run m7 has the 25% outline of 2,982.3 × 1,573.67 µm,
-before the engine column was widened by 32 µm, and its pins stand at the
-places that the flow gave them then. The outline and pins below are those of
-the present flow. These figures will be replaced by those of the release
-run.
+Every figure in these notes that comes from a layout is from run m11, unless
+another run is named. Run m11 is ``make signoff`` of commit c863034 on a fresh
+clone, and its figures are those of its final database, after the third ECO
+round, or of the hand-off views that ``make views`` wrote from that database
+within the same ``make signoff``. Run m11 has the present outline of
+3,014.3 × 1,572.3 µm (aspect ratio 1.92, 24.4% starting utilization), and its
+pins stand where the present flow places them. These figures will be replaced
+by those of the release run.
 
 Outline and pins
 ----------------
@@ -70,9 +71,10 @@ views gives the exact place of every pin.
 The three clock pins stand at fixed places, each with no other pin within
 3 µm: ``hclk`` at x = 988.31 µm and ``clk_core`` at x = 1,584.47 µm on the
 north edge (met2), and ``clk_demod`` at y = 838.1 µm on the west edge
-(met3). The 140 pass-through pins on each side stand one met3 track apart and take
-about 95 µm of their band. Place the demodulator's ``pt_in`` drivers and the
-capture-buffer controller's ``pt_out`` receivers level with these bands.
+(met3). The 140 pass-through pins on each side stand one met3 track apart
+and take about 95 µm of their band (y = 15.3 to 109.82 µm in run m11). Place
+the demodulator's ``pt_in`` drivers and the capture-buffer controller's
+``pt_out`` receivers level with these bands.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -98,7 +100,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at the nominal
 1.8 V of sky130hd (1.60 V at ss, 1.80 V at tt and 1.95 V at ff). The grid has
 met1 rails under the cell rows, met4 straps of 1.6 µm every 27.14 µm in the
 logic columns and channels, and met5 straps of 1.6 µm across the whole core.
-The met5 straps run horizontally from x = 5 µm to x = 3,009.3 µm, each net
+The met5 straps run horizontally from x = 5.06 µm to x = 3,008.86 µm, each net
 every 27.56 µm, with ``VDD`` and ``VSS`` alternating. They land on the met4
 straps and on the met4 ring of every SRAM.
 
@@ -108,10 +110,12 @@ continue them. The IR drop below assumes that every strap is held at the
 supply, and a strap left unconnected puts its current on its neighbours.
 
 The chip allows 3% static IR drop per rail. Sign-off's static analysis of
-run m7 found a worst drop inside the block of 0.05% on ``VDD`` and on
-``VSS``, which takes about 1.7% of the chip's budget on each rail. The rest is yours for the chip grid and package. These figures are
-estimates, because the power of each SRAM is only what its typical view
-states and the 6 mW that sign-off adds for each macro.
+run m11, at a block power of 156.83 mW, found a worst drop inside the block of
+0.943 mV (0.05%) on ``VDD`` and 0.905 mV (0.05%) on ``VSS``, which takes about
+1.7% of the chip's budget on each rail. The rest is yours for the chip grid
+and package. These figures are estimates, because the power of each SRAM is
+only what its typical view states and the 6 mW that sign-off adds for each
+macro.
 
 Clocks
 ------
@@ -159,7 +163,7 @@ arrival takes the early derate and the latest the late one, so the spread is
 wider than the block's skew. The ``clk_core`` figures are estimates, because
 the SRAM clock pins load that tree with their typical-view capacitance.
 
-.. list-table:: Insertion delay of run m7 with the grade's derates, earliest to latest (ns)
+.. list-table:: Insertion delay of run m11 with the grade's derates, earliest to latest (ns)
    :header-rows: 1
 
    * - Clock
@@ -167,17 +171,17 @@ the SRAM clock pins load that tree with their typical-view capacitance.
      - tt
      - ff
    * - ``clk_core``
-     - 4.761 to 6.213
-     - 2.631 to 3.461
-     - 1.743 to 2.221
+     - 4.457 to 5.652
+     - 2.467 to 3.207
+     - 1.629 to 2.057
    * - ``clk_demod``
-     - 2.316 to 3.688
-     - 1.306 to 2.081
-     - 0.869 to 1.330
+     - 3.135 to 4.091
+     - 1.765 to 2.315
+     - 1.172 to 1.485
    * - ``hclk``
-     - 0.815 to 1.013
-     - 0.465 to 0.583
-     - 0.319 to 0.387
+     - 0.772 to 1.008
+     - 0.440 to 0.584
+     - 0.302 to 0.388
 
 Port budgets
 ------------
@@ -317,7 +321,7 @@ nearest its ``scan_out`` pin, so their lengths come from the layout.
      - Clock
      - Input
      - Output
-     - Length in run m7 (flip-flops)
+     - Length in run m11 (flip-flops)
    * - 0 to 4
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[4]``
@@ -393,9 +397,8 @@ Hand-off views
 (``build/views`` unless you give another folder). It needs sign-off's
 extraction of that run at every corner (``build/signoff/<run>/parasitics``)
 and stops without it. ``MANIFEST`` lists every file with its size, corner and
-source, and ``logs/`` holds the log of every session. The views of run m7
-have the outline and pin places of the 25% outline before the engine column
-was widened.
+source, and ``logs/`` holds the log of every session. The views of run m11
+have the present outline and pin places.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +465,8 @@ derate, set the derate of the block's cell back to 1.0, for example::
     set_timing_derate -cell_delay -late 1.0 [get_lib_cells venosa_nta_slow/venosa_nta]
 
 A second derate reaches the clock-to-output arcs but not the setup and hold
-checks or the insertion delays. On ``pt_out[0]`` at ss it adds 0.65 ns.
+checks or the insertion delays. On ``pt_out[0]`` at ss it adds 0.86 ns in
+run m11.
 
 ``VDD`` and ``VSS`` are supply pins of the views (``pg_pin``). Every input
 has a transition limit of 0.75 ns, and every clock pin 0.5 ns. A comment at
@@ -496,28 +500,31 @@ and no met5 fill. The views' own check found every fill shape at or above its
 layer's minimum area and at least the layer's minimum spacing from other
 metal and other fill, and no met5 shape outside the supply straps.
 
-.. list-table:: Metal density of run m7's GDS
+.. list-table:: Metal density of run m11's GDS
    :header-rows: 1
 
    * - Layer
      - Before fill
      - After fill
    * - met1
-     - 24.6%
-     - 24.6%
+     - 24.7%
+     - 24.8%
    * - met2
-     - 16.1%
+     - 15.9%
      - 18.3%
    * - met3
-     - 9.9%
-     - 11.7%
+     - 9.2%
+     - 11.5%
    * - met4
-     - 9.8%
-     - 15.0%
+     - 9.6%
+     - 15.3%
 
-The clock-trunk report of run m7 is not clean. 1,482 of its 11,038 trunk
-segments, on 204 of its 348 trunk nets, run on met1 or met2 beyond pin
-access instead of on met3 and met4 at double width.
+The clock-trunk report of run m11 is not clean. 1,120 of its 5,946 trunk
+segments, on 196 of its 386 trunk nets, run on met1 or met2 beyond pin
+access instead of on met3 and met4 at double width. The report also fails
+the net of one core clock leaf buffer (``clkbuf_leaf_108_clk_core_root``),
+which drives no load and so has no wire. The report's first line counts that
+net as one more segment and gives 1,121 of 5,947 on 197 nets.
 
 Known limits
 ~~~~~~~~~~~~
@@ -526,16 +533,19 @@ Take the following into account when you time the chip with the views.
 
 - Setup and hold are measured from an ideal edge at the port (no driving
   cell, no transition) and leave out clock uncertainty. A slower edge raises
-  the setup requirement and lowers the hold requirement. In run r38 a 0.15 ns
-  transition at the input raised the setup requirement by 0.071 to 0.077 ns
-  and lowered the hold requirement by 0.060 to 0.065 ns at ss (0.026 to
-  0.059 ns and 0.023 to 0.054 ns at ff). Add that much setup margin at the
-  ports, or time the block flat with your drivers.
+  the setup requirement and lowers the hold requirement. Timed on run m11's
+  final database with sign-off's extraction, in sessions like those of the
+  model comparison, a 0.15 ns transition at the inputs that the comparison
+  times raised the setup requirement by 0.071 to 0.079 ns and lowered the hold
+  requirement by 0.060 to 0.067 ns at ss (0.026 to 0.065 ns and 0.023 to
+  0.059 ns at ff). Add that much setup margin at the ports, or time the
+  block flat with your drivers.
 - The clock-to-output arcs carry the latest arrival only. The earliest is
   listed in the view's header, and a chip hold check on the arcs is
-  optimistic by the difference between the two. In run m7 that is up to
-  0.84 ns on ``pt_out[0]`` at ss, 0.47 ns at tt and 0.24 ns at ff. Check
-  hold at the receivers against the header's earliest figures.
+  optimistic by the difference between the two. In run m11 that is up to
+  1.57 ns on ``pt_out`` (``pt_out[12]``) and 1.42 ns on ``scan_out`` at ss,
+  0.86 and 0.78 ns at tt, and 0.36 and 0.35 ns at ff. Check hold at the
+  receivers against the header's earliest figures.
 - The clock-to-output tables are timed at each of their loads with the
   block's own output net inside, so the output pins carry no capacitance of
   their own. Your timer reads the tables at your load alone.
@@ -576,11 +586,14 @@ that error exceeds the tolerance, or when a port, a figure or a file is
 missing. ``make model-compare-bad`` runs it on a copy of the typical view with
 one setup arc shifted and one hold arc removed, which it must fail on.
 
-The views of run m7 were compared with ``make model-compare RUN=main`` on
-its first ECO round. At every corner they match the block as signed off to
-0.0 ps rms, so neither derates nor extraction are missing from them.
+The views of run m11 were compared with ``make model-compare RUN=main
+COMPARE_SIGNOFF=build/signoff/full`` within its ``make signoff``, on the
+database of the third ECO round. They match the block as signed off to
+0.1 ps rms at ss and 0.0 ps rms at tt and ff, so neither derates nor
+extraction are missing from them. The table below gives the largest
+differences in the comparison table that this command wrote beside the views.
 
-.. list-table:: Largest difference of run m7's views, model less block as signed off (ns)
+.. list-table:: Largest difference of run m11's views, model less block as signed off (ns)
    :header-rows: 1
 
    * - Quantity
@@ -596,13 +609,13 @@ its first ECO round. At every corner they match the block as signed off to
      - 0.000
      - 0.000
    * - clock to output, latest
-     - 0.000
+     - −0.001 (``pt_out[139]``)
      - 0.000
      - 0.000
    * - clock to output, earliest
-     - +0.841 (``pt_out[0]``)
-     - +0.474 (``pt_out[0]``)
-     - +0.242 (``pt_out[0]``)
+     - +1.115 (``pt_out[139]``)
+     - +0.609 (``pt_out[139]``)
+     - +0.269 (``pt_out[139]``)
    * - insertion delay, earliest and latest
      - 0.000
      - 0.000

@@ -123,3 +123,32 @@ Views and own checks
   (386 trunk nets; fail, listed).
 * ``make floorplan-check``: one item failed, the starting utilization
   (24.4%, listed).
+
+Weaknesses found on the final database
+--------------------------------------
+
+These come from reading m11's final database and views after the run, in
+OpenROAD sessions on sign-off's ss extraction, and are not fixed.
+
+* The twiddle ROM's slow nets are short nets with long wires. The worst,
+  ``engine/twiddle_rom/_0410_`` (a ``nor2_8`` with 13 loads inside
+  151 × 41 µm), carries 0.176 pF of wire, and ``_0695_`` (one load 44 µm
+  away) 0.065 pF, several times what their spans need, so their routes
+  detour around x = 2,090 to 2,240 µm, y = 380 to 430 µm. The ECO's own
+  repair found only 9 slew violations there and resized 3 cells.
+* The two overloaded H-tree nets are each driven by one ``clkbuf_16``:
+  ``clknet_5_3__leaf_clk_core_root`` has 40 leaf buffers and 0.327 pF of
+  wire (0.61 to 0.64 pF in all, 0.958 ns at the driver), and
+  ``clknet_5_13__leaf_clk_core_root`` 26 leaf buffers and 0.310 pF.
+* One core clock leaf buffer, ``clkbuf_leaf_108_clk_core_root``, drives no
+  load after the ECO rounds. The trunk report lists its net as not routed,
+  and the first line of the views' trunk report counts it as a segment
+  (1,121 of 5,947 on 197 nets, against 1,120 of 5,946 off met3 and met4 on
+  196 nets in the report's own log).
+* ``make model-compare-bad`` compared the edited view with the block on the
+  flow's extraction, the nearer of the two, so besides the two planted
+  faults (four lines) it reported 15 further differences. It still failed on both
+  planted faults, as it must.
+* The fast view's header gives two earliest insertion delays rounded twice
+  (``clk_demod`` 1.173 ns and ``hclk`` 0.301 ns against 1.172 and 0.302 ns
+  in the arcs).
