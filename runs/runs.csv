@@ -84,3 +84,7 @@ m10,2026-12-26,f858356,clock tree (stopped),,,,,,496494,make signoff of f858356 
 a11,2026-12-26,f858356+,global route,-0.226,-0.259,0.028,0,,496494,a10's placement without the split (the flow of c863034; make signoff m11 has the same placement checksums); 280 trunk nets; no overflow; clk_demod register arrivals 3.753-3.992 ns at ss by placement estimate (runs/a8_port_buffers_clock.rst)
 m11,2026-12-26,c863034,signed off after ECO round 3,0.077,,0.111,0,0,496494,make signoff of c863034 at 11 threads (12:53 to 18:17); global route without overflow; detailed routing 43484 to 0; ECO rounds: setup -0.155/-0.047/-0.025/+0.077 ns at ss; hold met throughout; transition pins at ss 969/167/103/102; SIGNOFF FAIL with 24 passed: slack and clocks failed only on their stale pending rows; open electrical (102 pins at ss: 68 leaf clock buffer inputs on two H-tree nets; 30 signal; 4 diodes) and die area; clk_demod port skew 0.257 ns; clock pin transition 146.91 ps at tt; model-compare PASS; scan shift PASS; skew 0.346/0.195 ns; trunk report 1121 of 5946 (runs/m11_make_signoff.rst)
 a13,2026-12-26,71662d8+,global route (stopped),,,,220,,496494,probe: a11's placement with an 11-thread tree and only the tree nets over 24 buffer loads split (6 nets in 2 groups each; 12 new nets); first global route overflowed by 220; stopped (runs/a8_port_buffers_clock.rst)
+v1,2026-12-26,b29232b,signed off after ECO round 2,-0.010,,0.117,0,0,496494,release run: make signoff of b29232b (the flow of c863034) at 11 threads (19:12 to 23:05); tree step differs from m11 (clock gate hoist order from sinks sorted by handle); global route without overflow; detailed routing 43932 to 0; ECO rounds setup -0.159/-0.134/-0.010 ns at ss; round 3 stopped on the router assertion in GuideProcessor::genGuides; SIGNOFF FAIL with 25 passed: slack (setup -0.010 ns on 1 endpoint); open electrical (89 pins at ss and 2 at tt) and die area; model-compare PASS; scan shift PASS; skew 0.507/0.181 ns; trunk report 980 of 5751 (runs/v1_release.rst)
+p1,2026-12-26,4dbdf03+,ECO round (stopped),,,,,,496494,probe on m11 eco3: second tree drivers at a 0.6 ns limit (9 nets) and a removal step that took out 495 dummy loads; stopped (runs/p1_tree_driver_clone.rst)
+p1b,2026-12-26,4dbdf03+,ECO round,-0.006,,-0.143,,,496494,probe on m11 eco3 with its sign-off extraction: 3 overloaded tree drivers doubled at a 0.7 ns limit and one unloaded leaf buffer removed; transition pins at ss 102 to 18; hold -0.078/-0.143/-0.071 ns at ss/tt/ff (runs/p1_tree_driver_clone.rst)
+v1eco3,2026-12-26,b29232b,ECO round (stopped),,,,,,496494,probe: v1's third ECO round again on eco2 with its sign-off extraction at 4 threads; the detailed router stopped on the same assertion in GuideProcessor::genGuides (runs/v1_release.rst)
