@@ -110,6 +110,20 @@ Views and own checks
 * ``make floorplan-check``: one item failed, the starting utilization
   (24.4%, listed).
 
+Release bars
+------------
+
+``signoff run signoff/venosa_nta.toml --release -j 4`` on the same checkout
+and database (cores 11 to 14, 22:20 to 23:39, beside ``make signoff``'s own
+sign-off)::
+
+   SIGNOFF FAIL venosa_nta (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+Slack failed on the unlisted setup miss. Electrical and goals failed on the
+misses that ``signoff/pending`` lists, because the release bars allow
+nothing open. The record check passed against the ``runs/signoff.csv`` that
+``make signoff`` had just written.
+
 Against m11
 -----------
 

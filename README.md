@@ -9,46 +9,55 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![The block after detailed routing and three ECO rounds, run m11 (commit c863034): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/m11_design.png)
+![The block after detailed routing and two ECO rounds, release run v1 (commit b29232b): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v1_design.png)
 
 ## Status
 
-The block is not signed off. The figures below come from run m11, `make
-signoff` on a fresh clone of commit c863034 (`runs/m11_make_signoff.rst`).
-Since c863034 only the records and `signoff/pending` have changed, so the
-flow, RTL, constraints and sign-off configuration of this commit are those
-that m11 ran.
+Release 1.0 is the commit tagged `v1.0`. It is not signed off. Its figures
+come from run v1, `make signoff` on a fresh clone of commit b29232b
+(`runs/v1_release.rst`). From b29232b to the release only the README, the
+records in `runs/`, `doc/` and `signoff/pending` changed, so the flow, RTL,
+constraints and sign-off configuration of the release are those that v1 ran.
 
-m11 routed without global-route overflow and without a detailed-routing
-violation, and met setup and hold at ss, tt and ff with the grade's derates
-after its third ECO round. Its `signoff run` in both modes at every corner
-gave SIGNOFF FAIL with 24 checks passed. Slack and clocks failed only because
-their rows in `signoff/pending` no longer matched a miss, and those rows are
-gone. The electrical check (102 pins over the 0.75 ns transition limit at
-ss, none at tt or ff) and the die area are open and listed there.
-LVS, DRC, antennas, IR drop, power, equivalence,
+v1 routed without global-route overflow and without a detailed-routing
+violation. Its third ECO round stopped on an assertion in the detailed
+router, and its second round left setup 0.010 ns short at ss on one
+endpoint, with hold met at every corner. Its `signoff run` in both modes at
+every corner gave SIGNOFF FAIL with 25 checks passed: slack failed on that
+endpoint, and the electrical check (89 pins over the 0.75 ns transition
+limit at ss, 2 at tt) and the die area are open and listed in
+`signoff/pending`. LVS, DRC, antennas, IR drop, power, clocks, equivalence,
 gate-level simulation, crossings, bench, coverage and mutants passed. The
-hand-off views were built from m11's final database and agree with the block
+hand-off views were built from v1's final database and agree with the block
 (`make model-compare`), and the scan shift, the core clock skew and the
 four-state reset checks passed. The clock-trunk report and the floorplan
-check's utilization fail and are listed.
+check's utilization fail and are listed. `signoff run --release` on v1's
+database gave SIGNOFF FAIL with 26 checks passed: it failed slack on the
+setup miss, and electrical and goals on the listed misses, since the release
+bars allow nothing open.
 
 Open, each with its cause in `signoff/pending`:
 
-- Transition at ss: 68 leaf clock buffer inputs on two H-tree nets whose
-  drivers carry 41 and 27 leaf buffers, 30 signal pins (25 inside the
-  twiddle ROM, worst 1.267 ns) and 4 antenna diodes.
+- Setup at ss: −0.010 ns on one endpoint, after the router's assertion
+  stopped the third ECO round, which had met setup on its own estimate. Run
+  m11, with the same flow, met setup after three rounds (+0.077 ns); the tree
+  step is not repeatable between runs (`runs/v1_release.rst`).
+- Transition: 66 leaf clock buffer inputs on two H-tree nets whose drivers
+  carry 40 and 26 leaf buffers, and those two drivers, two clock gate pins
+  at the ends of their hoist buffers' wires, 15 signal pins (6 in the
+  twiddle ROM, where m11's slow nets had routes several times their span)
+  and 4 antenna diodes. A second driver beside each overloaded tree
+  driver took an ECO round from 102 to 18 pins at ss but left hold misses
+  (probe p1b, `runs/p1_tree_driver_clone.rst`).
 - The outline: 4,739,384 µm² at 24.4% starting utilization against
   3,810,000 µm² at 45%. Three arrangements at the locked outline failed
   placement or overflowed global routing by about 110,000, and 24.4% is the
   smallest outline that global routing clears (runs f1 to f3, f1o, u30, u25,
   u20, a3; derivation in `doc/specification.rst`).
-- The clock-trunk report: 1,121 of 5,946 trunk segments leave met3 and met4
+- The clock-trunk report: 980 of 5,751 trunk segments leave met3 and met4
   beyond pin access, most within 8 µm of a pin of their net.
 - The cell count is 68,197 against about 38,000 (full-precision complex
   multipliers, the peak search's power units and fast adders).
-- Release 1.0 is not marked yet. It needs `make signoff` of the release
-  commit, recorded in `runs/`.
 
 RTL freeze: the RTL is frozen at commit 463246e. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -57,31 +66,31 @@ reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), run m11 |
-| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, run m11 |
-| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run m11 |
-| size | about 38,000 cells | 68,197 cells at synthesis (miss); sign-off's own limit (65,236 logic cells against 114,000) passes | sign-off `size`, run m11 |
-| bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 36.0 s of RTL simulation | sign-off `bench`, run m11 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutant 1 proved equivalent) and 18 of 20 (90%); 25 of 30 when the proof of mutant 1 is left undecided (see below) | sign-off `mutants`, run m11 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, run m11 |
-| core clock setup, ss with derates | WNS at least 0 | +0.077 ns (`sequencer/unit_abort` to `capture/stamp_word[22]`); −0.155 ns before the ECO rounds | sign-off `slack`, run m11 after ECO round 3 |
-| hold, every corner | WNS at least 0 | +0.310 ns at ss, +0.159 ns at tt, +0.111 ns at ff | sign-off `slack`, run m11 after ECO round 3 |
-| transition and capacitance | Liberty's and the grade's limits | 102 pins over 0.75 ns at ss, none at tt or ff: 68 leaf clock buffer inputs on two H-tree nets, 30 signal pins (worst `engine/twiddle_rom/_1434_/A` 1.267 ns), 4 diodes (miss); no capacitance pin; every port buffered; 969 pins at ss before the ECO rounds | sign-off `electrical`, run m11 after ECO round 3 |
-| clock transition | 150 ps at tt | 146.91 ps at `passthrough/data_out[12]`, 0 of 8,083 clock pins over | sign-off `clocks`, run m11 |
-| port register skew | 0.5 ns | 0.257 ns on `clk_demod` (314 port registers), 0.072 ns on `clk_core`, 0.062 ns on `hclk`, at ss | sign-off `clocks`, run m11 |
-| global-route overflow | 0 | 0 | flow log, run m11 |
-| detailed routing | no violation | none (43,484 after the first iteration, 0 after the tenth and after the antenna rounds) | sign-off `routing` and `drc`, run m11 |
-| antennas | none | none | sign-off `antenna`, run m11 |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run m11 |
-| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run m11 |
-| power | no limit | 156.83 mW at the workload's activity (SRAMs 93.85 mW, clock network 21.89 mW) | sign-off `power`, run m11 |
-| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run m11; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
-| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run m11 |
-| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run m11 |
-| core clock skew | 0.6 ns | 0.346 ns at ss, 0.195 ns at ff | `make clock-checks`, run m11 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 1,121 of 5,946 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); 796 of 5,015 before them; every trunk net has the rule | `make clock-checks`, run m11 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run m11 |
-| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself | `make model-compare`, run m11 |
+| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), run v1 |
+| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, run v1 |
+| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v1 |
+| size | about 38,000 cells | 68,197 cells at synthesis (miss); sign-off's own limit (65,236 logic cells against 114,000) passes | sign-off `size`, run v1 |
+| bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 30.9 s of RTL simulation | sign-off `bench`, run v1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutant 1 proved equivalent) and 18 of 20 (90%); 25 of 30 when the proof of mutant 1 is left undecided (see below) | sign-off `mutants`, run v1 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, run v1 |
+| core clock setup, ss with derates | WNS at least 0 | −0.010 ns on 1 of 18,124 endpoints, `engine/twiddle1[21]` to `engine/butterfly1/multiplier` (miss); −0.159 ns before the ECO rounds; +0.077 ns in m11, the same flow after three rounds | sign-off `slack`, run v1 after ECO round 2 |
+| hold, every corner | WNS at least 0 | +0.328 ns at ss, +0.154 ns at tt, +0.117 ns at ff | sign-off `slack`, run v1 after ECO round 2 |
+| transition and capacitance | Liberty's and the grade's limits | 89 pins over 0.75 ns at ss, 2 at tt, none at ff: 66 leaf clock buffer inputs on two H-tree nets and their two drivers, two clock gate pins (worst `ref_mem0.p0_read_gate/latch/CLK` 1.304 ns at ss, 0.887 ns at tt), 15 signal pins, 4 diodes (miss); no capacitance pin; every port buffered; 967 pins at ss before the ECO rounds | sign-off `electrical`, run v1 after ECO round 2 |
+| clock transition | 150 ps at tt | 145.41 ps at `passthrough/data_out[12]`, 0 of 8,083 clock pins over | sign-off `clocks`, run v1 |
+| port register skew | 0.5 ns | 0.105 ns on `clk_demod` (314 port registers), 0.192 ns on `clk_core`, 0.142 ns on `hclk`, at ss | sign-off `clocks`, run v1 |
+| global-route overflow | 0 | 0 | flow log, run v1 |
+| detailed routing | no violation | none (43,932 after the first iteration, 0 after the seventeenth and after the antenna round) | sign-off `routing` and `drc`, run v1 |
+| antennas | none | none | sign-off `antenna`, run v1 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v1 |
+| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v1 |
+| power | no limit | 156.86 mW at the workload's activity (SRAMs 93.85 mW, clock network 21.88 mW) | sign-off `power`, run v1 |
+| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run v1; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
+| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v1 |
+| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v1 |
+| core clock skew | 0.6 ns | 0.507 ns at ss, 0.181 ns at ff | `make clock-checks`, run v1 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 980 of 5,751 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); every trunk net has the rule | `make clock-checks`, run v1 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v1 |
+| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself | `make model-compare`, run v1 |
 | reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
@@ -92,8 +101,8 @@ least ten core cycles after any reset ends while every cycle shifts a zero
 into `last_pipe`, and `last_pipe` is read only in the streaming state, so
 its six stale bits are gone before the first read under every reset that
 the specification allows. A scratch bench that kept the stale bits and
-compared them at every read found no difference in ten runs. Run m11, run
-m3 and the CI runs of commits 8c9f4ad and d1233d8 proved it and caught 26
+compared them at every read found no difference in ten runs. Runs v1, m11
+and m3 and the CI runs of commits 8c9f4ad and d1233d8 proved it and caught 26
 of 30; run m1 and two local CI runs, each beside a flow on the same machine,
 left it undecided and caught 25. The other four survivors cannot be seen at
 the block's outputs under the specification's conditions, so no test within
@@ -183,8 +192,10 @@ placement overflowed run m8's first global route by 7,118 and was taken out
 again (`runs/m8_strip_return.rst`). Splitting the clock tree nets with many
 leaf buffers took the clock pins over 0.5 ns from 360 to 78 at global
 routing but overflowed it by 126 to 231 (runs a8 to a10, and 220 with only
-six nets split in a13), so the flow does not split them. Run m11 is the
-first `make signoff` with all of these fixes.
+six nets split in a13), so the flow does not split them. Run m11 was the
+first `make signoff` with all of these fixes: it met setup and hold after
+three ECO rounds and left 102 transition pins at ss
+(`runs/m11_make_signoff.rst`). Run v1, the release run, is the second.
 
-Runs r21 to r38, m1 to m11 and the attempts since use the RTL of commit
+Runs r21 to r38, m1 to m11, v1 and the attempts since use the RTL of commit
 463246e. Every run has a row in `runs/runs.csv`.
