@@ -88,3 +88,5 @@ v1,2026-12-26,b29232b,signed off after ECO round 2,-0.010,,0.117,0,0,496494,rele
 p1,2026-12-26,4dbdf03+,ECO round (stopped),,,,,,496494,probe on m11 eco3: second tree drivers at a 0.6 ns limit (9 nets) and a removal step that took out 495 dummy loads; stopped (runs/p1_tree_driver_clone.rst)
 p1b,2026-12-26,4dbdf03+,ECO round,-0.006,,-0.143,,,496494,probe on m11 eco3 with its sign-off extraction: 3 overloaded tree drivers doubled at a 0.7 ns limit and one unloaded leaf buffer removed; transition pins at ss 102 to 18; hold -0.078/-0.143/-0.071 ns at ss/tt/ff (runs/p1_tree_driver_clone.rst)
 v1eco3,2026-12-26,b29232b,ECO round (stopped),,,,,,496494,probe: v1's third ECO round again on eco2 with its sign-off extraction at 4 threads; the detailed router stopped on the same assertion in GuideProcessor::genGuides (runs/v1_release.rst)
+d1,2026-12-27,9d092b0+,tree step,,,,,,496494,repeatability: make cts with the clock sinks ordered by name at 3 threads; same log as d2 through the hoist and balance and hold repair; legalized HPWL 3420600.1 um (runs/d1_tree_repeat.rst)
+d2,2026-12-27,9d092b0+,tree step,,,,,,496494,as d1 beside it; legalized HPWL 3420611.8 um from the same 3418310.5 um; 4_1_cts checksum differs from d1 (runs/d1_tree_repeat.rst)

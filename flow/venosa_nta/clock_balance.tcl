@@ -25,7 +25,18 @@ proc balance_sinks {} {
             lappend sinks $pin
         }
     }
-    return [lsort -unique $sinks]
+    # Order by name: the pins' handles sort by address, which differs from
+    # run to run, and the hoist and the balance then took their steps in
+    # another order (runs m11 and v1 parted at the tree step).
+    set named [dict create]
+    foreach pin $sinks {
+        dict set named [get_full_name $pin] $pin
+    }
+    set ordered {}
+    foreach name [lsort [dict keys $named]] {
+        lappend ordered [dict get $named $name]
+    }
+    return $ordered
 }
 
 # Balance the demodulator clock's tree, then the core clock's. The tree

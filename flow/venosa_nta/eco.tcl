@@ -147,6 +147,11 @@ if {$repeated} {
 # are buffered beside the macro, outside its halo.
 puts "eco: [eco_buffer_macro_outputs sky130_fd_sc_hd__buf_4 12] SRAM outputs buffered"
 
+# Tree nets with more buffer loads than one driver switches within the limit
+# get a second driver (probe p1b: 102 to 18 transition pins at ss).
+set ::eco_rewired_nets {}
+puts "eco: [eco_clone_tree_drivers 0.7 {clk_core clk_demod hclk}] tree drivers doubled"
+
 # transition and capacitance, then hold, with test_mode free while its net is
 # repaired
 eco_refresh_parasitics
@@ -213,6 +218,8 @@ eco_summary edited
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 
+puts "eco: [eco_remove_unloaded_clock_cells] clock cells without a load removed"
+
 # Legalize only what changed: every other placed cell is locked meanwhile,
 # except the tie cells, which may have to move for their padding.
 set changed_insts {}
@@ -255,6 +262,9 @@ foreach inst $changed_insts {
             dict set changed_nets [$net getName] $net
         }
     }
+}
+foreach net $::eco_rewired_nets {
+    dict set changed_nets [$net getName] $net
 }
 dict for {name net} $changed_nets {
     set wire [$net getWire]

@@ -181,6 +181,27 @@ proc eco_buffer_macro_outputs {buffer_cell margin} {
     return $buffered
 }
 
+# Split loads at the median along the longer side of their spread.
+proc eco_halves {loads} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [eco_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set ordered [lsort -real -command [list apply {{axis a b} {
+        set pa [lindex [eco_location $a] $axis]
+        set pb [lindex [eco_location $b] $axis]
+        expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+    }} $axis] $loads]
+    set half [expr {[llength $ordered] / 2}]
+    return [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+}
+
 # Clock nets whose register sinks see a slow edge get a clock buffer among
 # those sinks, and a larger net is split in two halves along its longer side,
 # each half behind a buffer of its own, so that both halves keep the same
@@ -213,23 +234,7 @@ proc eco_repair_clock_nets {sink_slew_limit buffer_cell clocks} {
         if {[llength $loads] < 8} {
             set halves [list $loads]
         } else {
-            set xs {}
-            set ys {}
-            foreach iterm $loads {
-                lassign [eco_location $iterm] x y
-                lappend xs $x
-                lappend ys $y
-            }
-            set xs [lsort -real $xs]
-            set ys [lsort -real $ys]
-            set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
-            set ordered [lsort -real -command [list apply {{axis a b} {
-                set pa [lindex [eco_location $a] $axis]
-                set pb [lindex [eco_location $b] $axis]
-                expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
-            }} $axis] $loads]
-            set half [expr {[llength $ordered] / 2}]
-            set halves [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+            set halves [eco_halves $loads]
         }
         foreach group $halves {
             set centre [eco_centroid $group]
@@ -423,4 +428,101 @@ proc eco_undriven_inputs {} {
         }
     }
     return $undriven
+}
+
+# A tree net whose buffer loads see a slow edge gets a second driver of the
+# same cell beside the first, fed from the same net, and takes over the half
+# of the loads on one side. Both halves keep the driver's place in the tree,
+# so their arrivals move only by the lighter load (run m11: 40 leaf buffers
+# and 0.33 pF of wire on one clkbuf_16, 0.96 ns at ss).
+proc eco_clone_tree_drivers {slew_limit clocks} {
+    set block [ord::get_db_block]
+    set cloned 0
+    foreach net [clock_trunk_nets $block $clocks] {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "X"} {
+            continue
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {![string match sky130_fd_sc_hd__clkbuf* $master]} {
+            continue
+        }
+        set loads {}
+        set slowest 0.0
+        foreach iterm [eco_loads $net] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                continue
+            }
+            lappend loads $iterm
+            set slew [get_property [eco_sta_pin $iterm] slew_max]
+            if {$slew > $slowest} {
+                set slowest $slew
+            }
+        }
+        if {$slowest <= $slew_limit || [llength $loads] < 4} {
+            continue
+        }
+
+        set moved [lindex [eco_halves $loads] 1]
+
+        # second driver beside the first, on the same input net
+        set name [$source getName]_half
+        set clone [odb::dbInst_create $block [$source getMaster] $name]
+        lassign [$source getLocation] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        [$clone findITerm A] connect [[$source findITerm A] getNet]
+        set half_net [odb::dbNet_create $block [$net getName]_half]
+        $half_net setSigType CLOCK
+        [$clone findITerm X] connect $half_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $half_net
+        }
+        lappend ::eco_rewired_nets $net
+        puts [format "eco: %s takes %d of %d loads of %s (%.3f ns at its loads)" $name [llength $moved] \
+            [llength $loads] [$net getName] $slowest]
+        incr cloned
+    }
+    return $cloned
+}
+
+# Clock tree cells whose output net lost every load are taken out with it
+# (run m11: clkbuf_leaf_108_clk_core_root after the ECO rounds). The tree's
+# dummy loads have no output net and stay.
+proc eco_remove_unloaded_clock_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![clock_tree_cell [[$inst getMaster] getName]]} {
+            continue
+        }
+        set loaded 0
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lappend outputs [$iterm getNet]
+            if {[llength [eco_loads [$iterm getNet]]] || [llength [[$iterm getNet] getBTerms]]} {
+                set loaded 1
+            }
+        }
+        if {$loaded || ![llength $outputs]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend ::eco_rewired_nets [$iterm getNet]
+            }
+        }
+        puts "eco: [$inst getName] has no load and is removed"
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+    return $removed
 }
