@@ -38,8 +38,10 @@ set_max_delay 12.52 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # asynchronous inputs
-# pps and the two synchronized resets enter through their own synchronizers,
-# so only the wire to the first stage is bounded, to one core period. Each
+# pps and the two synchronized resets enter through their own synchronizers
+# (each reset also clears an in-reset synchronizer in another domain, hclk
+# for rst_core_n and clk_core for rst_demod_n), so only the wire to the first
+# stage is bounded, to one core period. Each
 # gets a zero input delay on its synchronizer's clock so that no input is
 # left without one.
 set_input_delay 0.0 -clock clk_demod [get_ports {pps rst_demod_n}]

@@ -13,6 +13,7 @@ module nta_capture (
     output reg  [31:0] interval_word,
     output reg         arm_request,
     input  wire        arm_acknowledge,
+    input  wire        frontend_ready,
     input  wire        fifo_empty,
     input  wire [32:0] fifo_data,
     output wire        fifo_read,
@@ -41,23 +42,33 @@ module nta_capture (
     // FIFO pointer of that request's last word, must both have arrived before
     // a new request goes up. Both are bounded by the round trip through the
     // two synchronizers, under 130 ns at the nominal clocks, so the request
-    // waits until request and acknowledge have been low for 31 cycles.
+    // waits until request and acknowledge have been low for 31 cycles. The
+    // same wait after the front end leaves reset lets it see the request low
+    // (about five clk_demod cycles) before a request goes up.
     reg  [4:0] settle_count;
     wire       settled = (&settle_count) & ~acknowledge;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             settle_count <= 5'd0;
-        else if (arm_request | acknowledge)
+        else if (arm_request | acknowledge | ~frontend_ready)
             settle_count <= 5'd0;
         else if (!(&settle_count))
             settle_count <= settle_count + 5'd1;
     end
 
-    // detect a dropped acknowledge
-    reg  acknowledge_seen;
-    wire dropped = arm_request & acknowledge_seen & ~acknowledge;
-    wire stop = abort | dropped;
+    // A capture ends with LOST when an acknowledge that the core has seen
+    // falls, or when the front end is in reset at any time from the start
+    // until the last sample. frontend_ready falls within three cycles of
+    // rst_demod_n and ends the capture at the next edge. The write pointer
+    // that the same reset restarts passes a synchronizer as long, then the
+    // empty flag and the word register, so a word that it exposes could be
+    // taken two cycles later at the earliest: no stale word enters a capture.
+    reg  [2:0] state;
+    reg        acknowledge_seen;
+    wire       frontend_lost = (state != STATE_IDLE) & ~frontend_ready;
+    wire       dropped = (arm_request & acknowledge_seen & ~acknowledge) | frontend_lost;
+    wire       stop = abort | dropped;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -90,7 +101,6 @@ module nta_capture (
     end
 
     // decode the word
-    reg  [2:0]  state;
     reg  [10:0] sample_index;
 
     wire take_stamp = (state == STATE_STAMP) & word_valid & word[32] & ~stop;
@@ -110,7 +120,7 @@ module nta_capture (
                         state <= STATE_SETTLE;
                 end
                 STATE_SETTLE: begin
-                    if (abort) begin
+                    if (stop) begin
                         state <= STATE_IDLE;
                     end else if (settled & fifo_empty) begin
                         state <= STATE_STAMP;

@@ -75,6 +75,24 @@ module venosa_nta #(
         .q(core_ready)
     );
 
+    // front-end-in-reset status for the core side, built as the one above
+    wire demod_ready_async;
+    wire demod_ready;
+
+    nta_reset_sync demod_ready_sync (
+        .clk(clk_core),
+        .rst_n(rst_demod_n),
+        .test_mode(test_mode),
+        .rst_sync_n(demod_ready_async)
+    );
+
+    nta_sync demod_ready_stages (
+        .clk(clk_core),
+        .rst_n(1'b1),
+        .d(demod_ready_async),
+        .q(demod_ready)
+    );
+
     // register bridge
     wire        bus_request;
     wire [15:2] bus_address;
@@ -254,6 +272,7 @@ module venosa_nta #(
         .interval_word(capture_interval_word),
         .arm_request(arm_request),
         .arm_acknowledge(arm_acknowledge),
+        .frontend_ready(demod_ready),
         .fifo_empty(fifo_empty),
         .fifo_data(fifo_read_data),
         .fifo_read(fifo_read),

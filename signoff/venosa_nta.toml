@@ -44,8 +44,8 @@ reason = "four-phase handshakes (register access, arm), the FIFO's Gray pointers
 [[crossing]]
 scheme = "reset"
 from = ["rst_demod_n"]
-to = ["demod_reset_sync.stage1", "demod_reset_sync.stage2"]
-reason = "the demodulator reset is released through its own synchronizer"
+to = ["demod_ready_sync.stage1", "demod_ready_sync.stage2", "demod_reset_sync.stage1", "demod_reset_sync.stage2"]
+reason = "the demodulator reset is released through its own synchronizer, and clears the front-end-in-reset synchronizer in clk_core"
 
 [[crossing]]
 scheme = "reset"

@@ -55,7 +55,8 @@ proc outline_arrangement {} {
     }
     set units {
         west_strip   {frontend/* fifo/* passthrough/west_stage* demod_reset_sync/*}
-        west_centre  {capture/* zoom/* xspec/* sequencer/* ahb_slave/* core_reset_sync/* core_ready_sync/* core_ready_stages/*}
+        west_centre  {capture/* zoom/* xspec/* sequencer/* ahb_slave/* core_reset_sync/* core_ready_sync/* core_ready_stages/*
+                      demod_ready_sync/* demod_ready_stages/*}
         east_centre  {engine/*}
         east_strip   {passthrough/data_out*}
         macro_pins   {fft_bank* ref_mem* residual_mem*}
