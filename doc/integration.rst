@@ -150,8 +150,12 @@ Clocks
      - AHB-Lite slave and interrupt
 
 The three clocks are asynchronous to each other, and every crossing inside the
-block passes a synchronizer or an asynchronous FIFO. They need no phase or
-frequency relation, and you should declare them asynchronous in the chip's
+block passes a synchronizer or an asynchronous FIFO. They need no phase
+relation. Each may run at most at its rated frequency, and ``clk_core`` at no
+less than half of its own, which keeps the sample FIFO from filling.
+``clk_demod`` must also run at no less than an eighth of the ``clk_core``
+frequency, so that after its own reset the front end sees the arm request low
+before the core raises it. Declare the clocks asynchronous in the chip's
 constraints (``set_clock_groups -asynchronous``). The block was signed off
 with each clock pin driven by ``sky130_fd_sc_hd__buf_2``, and the clock
 transition at the pin must stay within the grade's 0.5 ns clock limit.
@@ -285,9 +289,13 @@ keep working. Every reset asserts asynchronously.
    * - ``rst_demod_n``
      - any time, synchronized to ``clk_demod`` inside (two stages)
      - 100 ns
-     - The front end goes idle, forgets every PPS edge and drops a capture in
-       progress, which the core then ends with ``STATUS.LOST``. Both
-       pass-through stages clear to zero.
+     - The front end goes idle and forgets every PPS edge, and both
+       pass-through stages clear to zero. A capture that is armed while
+       ``rst_demod_n`` is low or just after it rises, or that is in progress
+       when it falls, ends with ``STATUS.LOST`` and its interrupt. A reset in
+       the last cycles of a capture, after the front end has taken sample
+       2047, can instead let the capture complete, and the sequence then ends
+       with ``DONE``.
    * - ``hresetn``
      - synchronously to ``hclk``, by the chip
      - 3 ``hclk`` cycles

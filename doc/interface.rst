@@ -154,7 +154,8 @@ Pass-through
 
 ``pt_out`` equals ``pt_in`` delayed by exactly two ``clk_demod`` cycles. While
 ``rst_demod_n`` is low both stages hold zero, and the first input sampled after
-the release appears two cycles later.
+the release, at the third ``clk_demod`` edge after ``rst_demod_n`` rises (the
+fourth if the synchronizer settles late), appears two cycles later.
 
 Sample port
 -----------
@@ -171,11 +172,19 @@ The slave answers 32-bit word transfers only. A transfer starts when ``hsel``,
 ``hready`` and ``htrans[1]`` are high at an ``hclk`` edge. IDLE and BUSY
 transfers, and cycles with ``hsel`` low, get a zero-wait OKAY response.
 
-Every register access crosses to ``clk_core``, so a NONSEQ or SEQ transfer
-holds ``hreadyout`` low for several cycles (typically 6 to 9 ``hclk`` cycles)
-and then completes with ``hreadyout`` high. For a read, ``hrdata`` is valid in
-that last cycle. For a write, ``hwdata`` is taken in the first cycle of the
-data phase. Software must not rely on a fixed number of wait states.
+Every register access crosses to ``clk_core`` and back, so a NONSEQ or SEQ
+transfer holds ``hreadyout`` low for 5 to 11 ``hclk`` cycles at a register and
+9 to 15 at a reference word, and then completes with ``hreadyout`` high. For a
+read, ``hrdata`` is valid in that last cycle. For a write, ``hwdata`` is taken
+in the first cycle of the data phase.
+
+These ranges hold at the rated clocks when each synchronizer of the handshake
+takes its input at the first or second edge after it changes. A transfer that
+follows another at once waits longest, because its request waits until the
+acknowledge of the one before has fallen, and a slower ``clk_core`` lengthens
+every wait. The first access after ``hresetn`` can also wait for the handshake
+of an access that the reset cut off to end. Software must not rely on a fixed
+number of wait states.
 
 The two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then
 ``hresp`` and ``hreadyout`` high) is given, with no effect on any register or
@@ -250,7 +259,8 @@ OKAY. Reset values apply after ``rst_core_n``.
      - ``PPS_INTERVAL``
      - RO
      - 0
-     - [25:0] last complete PPS interval in ``clk_demod`` cycles, [31] valid
+     - [25:0] last complete PPS interval in ``clk_demod`` cycles, zero until
+       valid, [31] valid
    * - 0x020
      - ``FORWARD_EXPONENT``
      - RO
@@ -312,15 +322,16 @@ Control and status
 Writing 1 to ``ARM`` while ``BUSY`` is clear starts a sequence: ``BUSY`` sets,
 ``RESULT_COUNT`` and ``SATURATED`` clear, and ``CONFIG`` and ``THRESHOLD`` are
 used as they stand. ``ARM`` while busy is ignored. Writing 1 to ``ABORT`` while
-busy ends the capture or computation within a few cycles, clears ``BUSY`` and
-sets ``ABORTED``. Results of arrivals completed before the abort remain and
-``RESULT_COUNT`` counts them. ``ABORT`` while idle is ignored. A write with both
-bits set is an abort when busy and an arm when idle.
+busy ends the capture or computation, and ``BUSY`` is clear and ``ABORTED`` set
+by the time the write completes. Results of arrivals completed before the abort
+remain and ``RESULT_COUNT`` counts them. ``ABORT`` while idle is ignored. A
+write with both bits set is an abort when busy and an arm when idle.
 
 ``DONE`` sets and ``BUSY`` clears when a sequence ends normally, after the
-programmed count or at the threshold. ``LOST`` sets and ``BUSY`` clears when the
-front end drops a capture because of ``rst_demod_n``. ``DONE``, ``ABORTED`` and
-``LOST`` stay set until you write 1 to them, and arming does not clear them.
+programmed count or at the threshold. ``LOST`` sets and ``BUSY`` clears when
+``rst_demod_n`` ends a capture, as :doc:`specification` describes. ``DONE``,
+``ABORTED`` and ``LOST`` stay set until you write 1 to them, and arming does not
+clear them.
 ``irq`` is high while (``DONE`` and ``IRQ_ENABLE[0]``) or ((``ABORTED`` or
 ``LOST``) and ``IRQ_ENABLE[1]``), delayed by the synchronizer into ``hclk``.
 
@@ -328,7 +339,8 @@ front end drops a capture because of ``rst_demod_n``. ``DONE``, ``ABORTED`` and
 arrives. ``FORWARD_EXPONENT``, ``FORWARD_CYCLES`` and ``ENERGY`` are updated at
 the end of the cross-spectrum pass. Arrival *i*'s four registers are written
 together when its amplitude is known, and ``RESULT_COUNT`` then becomes
-*i* + 1. An arrival stopped by the threshold writes nothing.
+*i* + 1. ``INFO``\ *i*\ [31:16] is written again at the end of the arrival's
+subtract pass. An arrival stopped by the threshold writes nothing.
 
 Reference words
 ~~~~~~~~~~~~~~~
@@ -351,13 +363,13 @@ Requests that meet
 * ``ARM`` or ``ABORT`` written in the cycle a sequence ends: the write is
   handled after the end, so ``ARM`` starts a new sequence and ``ABORT`` is
   ignored.
+* ``ABORT`` and the stamp word of the capture that it ends: ``STAMP`` and
+  ``PPS_INTERVAL`` keep their old values or take that capture's.
 * The reference window and the datapath never meet, because the window gives
   ERROR while busy.
 * An access waiting for the core when ``rst_core_n`` falls ends with ERROR,
   unless the core answered it within the first three ``hclk`` cycles of the
   reset (four, if the synchronizer settles late). A write that reached the core before the reset may have taken
   effect.
-* A write in progress when ``hresetn`` falls may or may not take effect. The
-  slave waits for the core's acknowledge to fall before it starts the next
-  access.
+* A write in progress when ``hresetn`` falls may or may not take effect.
 * Reads of the result registers while busy return the values as they stand.

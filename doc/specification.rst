@@ -62,10 +62,13 @@ reset only.
    * - ``rst_demod_n``
      - synchronized to ``clk_demod`` (two stages)
      - 100 ns
-     - The front end goes idle, forgets every PPS edge and drops a capture in
-       progress. Both pass-through stages clear to zero. The core sees the
-       front end's acknowledge fall during a capture and ends it with
-       ``STATUS.LOST``.
+     - The front end goes idle and forgets every PPS edge, and both
+       pass-through stages clear to zero. A capture that is armed while
+       ``rst_demod_n`` is low or just after it rises, or that is in progress
+       when it falls, ends with ``STATUS.LOST`` and its interrupt (the
+       Capture section gives the window). A reset in the last cycles of a
+       capture, after the front end has taken sample 2047, can instead let the
+       capture complete, and the sequence then ends with ``DONE``.
    * - ``hresetn``
      - released synchronously to ``hclk`` by the SoC, no synchronizer
      - 3 ``hclk`` cycles
@@ -75,7 +78,9 @@ reset only.
        or may not take effect. The core keeps computing.
 
 The minimum lengths cover three cycles of every clock that must see the reset
-(``hclk`` for the core-in-reset status is the slowest at 60 ns), with margin.
+(``hclk`` for the core-in-reset status is the slowest at 60 ns), with margin, at
+the rated clocks. At lower frequencies a reset must last three cycles of the
+slowest clock that sees it.
 Every reset asserts asynchronously, so a shorter pulse also resets the logic,
 but the bus-side status is guaranteed only at the minimum length.
 
@@ -93,20 +98,27 @@ Capture
 ~~~~~~~
 
 You arm a capture by writing ``CONTROL.ARM``. The core waits until its arm
-request and the front end's acknowledge have both been low for 31 core cycles
-and the sample FIFO is empty, then raises the arm request. The 31 cycles cover
-the longest round trip of an aborted request through both synchronizers, so a
-stamp word that the front end sent for the aborted capture has reached the FIFO
-before the core looks at it.
+request and the front end's acknowledge have both been low, and the front end
+out of reset, for 31 core cycles and the sample FIFO is empty, then raises the
+arm request. The 31 cycles cover the longest round trip of an aborted request
+through both synchronizers, so a stamp word that the front end sent for the
+aborted capture has reached the FIFO before the core looks at it. They also let
+the front end see the request low after its own reset, without which it takes
+no request. The front end first samples the request at the third or fourth
+``clk_demod`` edge after ``rst_demod_n`` rises, and the core raises it no
+earlier than the 36th ``clk_core`` edge after the same rise, so ``clk_demod``
+must run at no less than an eighth of the ``clk_core`` frequency.
 After a core reset alone the FIFO's read pointer restarts at zero while the
 write side keeps its own, so the core side first reads up to 15 stale words.
 It discards them, as it discards every word before a first-word flag, and they
 are gone within the 31 cycles that the next arm waits.
 After ``rst_demod_n`` alone the write pointer restarts instead, and the core
 side again sees up to 15 stale words, some of them perhaps with a first-word
-flag. The core side reads every word as it arrives, armed or not, and a
-capture only looks for its flag after the arm, so these words are gone before
-the next arm, which waits for an empty FIFO.
+flag. A capture under way ends before the first of them can be taken, because
+the front end's reset reaches the capture through as many stages as the
+restarted pointer, which then still passes the empty flag and the word
+register. The core side reads every word as it arrives, armed or not, so these
+words are gone before the next arm request, which waits for an empty FIFO.
 The front end acknowledges and waits for a sample with both ``smp_valid`` and
 ``smp_start`` high. That sample is sample 0, and the next 2,047 samples with
 ``smp_valid`` high complete the capture. ``smp_start`` is ignored during a
@@ -123,7 +135,10 @@ at :math:`2^{26}-1`. ``pps`` passes a two-stage synchronizer, and the stamp
 path is delayed to match, so the figures are exact when ``pps`` meets setup
 and hold at ``clk_demod``, and otherwise within one cycle. Until an edge has
 been seen after ``rst_demod_n``, the stamp reads :math:`2^{26}-1` with its
-no-PPS flag set. The interval is flagged valid once two edges have been seen.
+no-PPS flag set. After ``rst_demod_n`` rises, ``pps`` is first sampled at the
+third ``clk_demod`` edge, so the earliest edge seen has :math:`e_p` at the
+fourth (one later if a synchronizer settles late). The interval is flagged
+valid once two edges have been seen.
 
 The front end sends the stamp word, the interval word and then the 2,048
 samples through an 8-word asynchronous FIFO. Each FIFO word has 33 bits, and
@@ -133,12 +148,23 @@ buffer in natural order, sample :math:`n` at address :math:`n`, with I in the
 upper half-word. The core then drops its arm request and starts the forward
 transform. A new arm waits until the front end has dropped its acknowledge.
 
-The front end takes an arm request only when it rises after the front end has
-seen it low since its own reset. A capture armed while ``rst_demod_n`` is low
-therefore never starts, and ``BUSY`` stays set until you write ``ABORT``.
+The core side sees the front end's reset through a reset synchronizer that
+``rst_demod_n`` clears and two further ``clk_core`` stages, from the third
+``clk_core`` edge after ``rst_demod_n`` falls to the fourth edge after it rises
+(each bound one edge later if a synchronizer settles late). A capture that is
+under way at any of these edges, from the second edge after the core takes the
+ARM until it takes the last sample, ends with ``STATUS.LOST``. An ARM that the
+core takes while ``rst_demod_n`` is low, or up to the second edge after it
+rises, therefore ends with ``LOST``. A later ARM waits its 31 cycles after the
+front end leaves reset and is armed normally.
 
 ``smp_valid`` may be high in at most one of every two ``clk_demod`` cycles,
-which is five times the nominal rate of 6.144 Msps. The FIFO then never fills.
+which is five times the nominal rate of 6.144 Msps. The FIFO then never fills
+while ``clk_core`` runs at no less than half of its rated frequency. The core
+reads a word in every cycle in which the FIFO holds one, faster than the front
+end writes. The front end counts a word as held until its read pointer has come
+back through the synchronizer, and even where the stamp, interval and first
+sample words follow in three consecutive cycles it counts at most seven.
 
 Forward transform
 ~~~~~~~~~~~~~~~~~
@@ -403,9 +429,11 @@ Cycle budgets
      - 2,048 samples, 26,624 cycles at 6.144 Msps
 
 ``FORWARD_CYCLES`` and each arrival's cycle count measure these intervals as
-the register descriptions define them. An arrival's count also covers its
-threshold decision, so the testbench checks that the sum of all counts matches
-the time from the last sample to ``irq``.
+the register descriptions define them. For a sequence that ends by its count,
+``FORWARD_CYCLES`` and the arrivals' counts, each count plus one, add up to the
+time from the last sample to ``irq``, less the port and synchronizer latency.
+A threshold stop adds the stopped arrival's inverse transform and peak search,
+which no register counts.
 
 Units
 -----
@@ -523,6 +551,10 @@ Clock-domain crossings
      - reset synchronizer in ``hclk`` that ``rst_core_n`` clears, then two
        ``hclk`` stages without reset, so that the bus logic never sees the
        status change between clock edges
+   * - front-end-in-reset status, to ``clk_core``
+     - reset synchronizer in ``clk_core`` that ``rst_demod_n`` clears, then two
+       ``clk_core`` stages without reset, so that the capture's core side never
+       sees the status change between clock edges
    * - ``pps``
      - two-stage synchronizer in ``clk_demod``
 
