@@ -83,7 +83,8 @@
       "+test=abort +seed=8",
       "+test=pps +seed=9",
       "+test=passthrough +seed=10",
-      "+test=irq +seed=11"
+      "+test=irq +seed=11",
+      "+test=reset_arm +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1315,6 +1315,7 @@ module venosa_nta_tb;
       "ahb":         return 3000;
       "reset_core":  return 8000;
       "reset_demod": return 4000;
+      "reset_arm":   return 20000;
       "reset_bus":   return 4000;
       "reset_min":   return 4000;
       "abort":       return 8000;
@@ -1332,6 +1333,7 @@ module venosa_nta_tb;
       "ahb":         test_ahb();
       "reset_core":  test_reset_core();
       "reset_demod": test_reset_demod();
+      "reset_arm":   test_reset_arm();
       "reset_bus":   test_reset_bus();
       "reset_min":   test_reset_min();
       "abort":       test_abort();
@@ -1995,6 +1997,157 @@ module venosa_nta_tb;
     finish_case("rst_demod_n during processing");
     if (sample0_stamp === NO_PPS_STAMP || !sample0_interval[31]) fail("bench error: no PPS edges before the capture");
     note($sformatf("case clipped: %0d arrivals match after LOST and rst_demod_n", int'(case_words[5])));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Demodulator reset around an arm
+
+  typedef enum int {RESET_AFTER_ARM, RESET_IN_ARM, ARM_IN_RESET} arm_reset_t;
+
+  int arm_reset_lost = 0;
+  int arm_reset_done = 0;
+
+  // Write ARM with rst_demod_n placed against it, then send the case 1,500 demodulator cycles after the
+  // release. The reset falls delay_ns after the edge that completes the write (RESET_AFTER_ARM) or after the
+  // edge that takes its address phase (RESET_IN_ARM). For ARM_IN_RESET the address phase is taken at hclk edge
+  // arm_edge, counted from the last edge before the release, so that zero and below put it inside the reset.
+  task automatic arm_near_demod_reset(input arm_reset_t place, input real delay_ns, input int arm_edge,
+                                      input real length_ns, input string what);
+    bit [31:0] status;
+    bit        written;
+    bit        waiting;
+    realtime   arm_time;
+    realtime   limit;
+    real       fall_ns;
+    int        address_edge;
+
+    // Leave the block idle with the case configured
+    configure_case(32'h2);
+    wait_core_cycles(200 + $urandom % 100);
+
+    // Write ARM and pulse the reset
+    written = 1'b0;
+    waiting = 1'b0;
+    fall_ns = 2.0 + ($urandom % 1600) / 100.0;
+    address_edge = int'($floor((fall_ns + length_ns) / bus_period)) + arm_edge;
+    if (place == ARM_IN_RESET && address_edge < 1)
+      fail($sformatf("%s: bench error: address phase at edge %0d", what, arm_edge));
+    fork
+      begin
+        if (place == ARM_IN_RESET) begin
+          @(posedge hclk);
+          repeat (address_edge - 1) @(posedge hclk);
+          #(DRIVE_DELAY);
+        end
+        bus_clear();
+        bus_add_write(REG_CONTROL, CONTROL_ARM);
+        bus_run(place == ARM_IN_RESET);
+        expect_okay(0, what);
+        written = 1'b1;
+        arm_time = $realtime;
+      end
+      begin
+        if (place == ARM_IN_RESET) begin
+          @(posedge hclk);
+          #(fall_ns);
+        end else begin
+          wait_address_phase();
+          if (place == RESET_AFTER_ARM) do @(posedge hclk); while (!seen_hready);
+          if (delay_ns > 0.0) #(delay_ns);
+        end
+        waiting = !written;
+        pulse_demod_reset(length_ns);
+        wait_demod_cycles(1500);
+      end
+    join
+    if (place == RESET_IN_ARM) what = {what, waiting ? " (write waiting)" : " (write already done)"};
+
+    // Send the case. BUSY that outlasts a whole sequence means the sequencer hangs.
+    drive_case(2, 2);
+    limit = $realtime + processing_ns(1);
+    forever begin
+      read_register(REG_STATUS, status);
+      if (!status[0]) break;
+      if ($realtime > limit)
+        fail($sformatf("%s: sequencer hangs, STATUS 0x%08h (BUSY) %0.1f us after the ARM, no LOST and no result",
+                       what, status, ($realtime - arm_time) / 1000.0));
+      wait_bus_cycles(20);
+    end
+
+    // LOST with its interrupt, or DONE with the exact results
+    if ((status & 32'h0F) == STATUS_LOST) begin
+      expect_irq_rises({what, ", LOST"});
+      bus_clear();
+      bus_add_read(REG_RESULT_COUNT);
+      bus_add_write(REG_STATUS, STATUS_LOST);
+      bus_add_read(REG_STATUS);
+      bus_run();
+      expect_value(0, 32'h0, {what, ", LOST"});
+      expect_okay(1, what);
+      expect_value(2, 32'h0, {what, ", W1C of LOST"});
+      expect_irq_falls({what, ", LOST cleared"});
+      arm_reset_lost++;
+      note($sformatf("%s: LOST", what));
+    end else if ((status & 32'h0F) == STATUS_DONE) begin
+      expect_irq_low(4, {what, ", DONE with IRQ_ENABLE 2"});
+      check_results(done_status(), int'(case_words[5]), what);
+      finish_case(what);
+      arm_reset_done++;
+      note($sformatf("%s: DONE, results exact", what));
+    end else begin
+      fail($sformatf("%s: STATUS 0x%08h at the end of the sequence, expected LOST or DONE", what, status));
+    end
+  endtask
+
+  task automatic test_reset_arm();
+    real delay;
+    real length;
+    int  arm_edge;
+    int  low_edges;
+
+    power_on_reset();
+    read_lanes();
+    load_case("random_1");
+    load_reference();
+
+    // PPS every 1,000 demodulator cycles
+    pps_low_us = (1000.0 * demod_period - pps_high_ns) / 1000.0;
+    pps_jitter_us = 0.0;
+    pps_enable = 1'b1;
+
+    // Reset after the write completes, in fine steps across the handshake
+    for (int step = 0; step <= 42; step++) begin
+      delay = (step <= 24) ? 0.5 * step : 12.0 + (step - 24);
+      arm_near_demod_reset(RESET_AFTER_ARM, delay, 0, 100.0,
+                           $sformatf("rst_demod_n %0.1f ns after the ARM write completes", delay));
+    end
+
+    // Reset while the write waits for the core
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      for (int half = 0; half < 2; half++) begin
+        delay = cycle * bus_period + half * bus_period / 2.0 + 1.0 + ($urandom % 800) / 100.0;
+        length = 100.0 + $urandom % 51;
+        arm_near_demod_reset(RESET_IN_ARM, delay, 0, length,
+                             $sformatf("rst_demod_n of %0.0f ns %0.2f ns after the ARM address phase", length, delay));
+      end
+    end
+
+    // ARM written while rst_demod_n is low
+    for (int step = 0; step <= 6; step++) begin
+      length = 100.0 + 50.0 * step;
+      low_edges = int'($floor((2.0 + length) / bus_period));
+      arm_edge = -int'($urandom % low_edges);
+      arm_near_demod_reset(ARM_IN_RESET, 0.0, arm_edge, length,
+                           $sformatf("ARM address phase %0d hclk edges before the end of a %0.0f ns rst_demod_n",
+                                     -arm_edge, length));
+    end
+
+    // ARM written around the release
+    for (arm_edge = -1; arm_edge <= 4; arm_edge++)
+      arm_near_demod_reset(ARM_IN_RESET, 0.0, arm_edge, 100.0,
+                           $sformatf("ARM address phase at hclk edge %0d from the release of rst_demod_n", arm_edge));
+
+    note($sformatf("rst_demod_n around an ARM: %0d LOST, %0d DONE", arm_reset_lost, arm_reset_done));
   endtask
 
   // ---------------------------------------------------------------------------
