@@ -46,13 +46,35 @@ CHECK_ENV := PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(CURDIR
 	FLOW_REPORTS=$(CURDIR)/$(REPORTS) FLOW_SETTINGS=flow/venosa_nta/config.mk
 CHECK_ODB ?= 3_place.odb
 GROUTE_ODB ?= 3_place.odb
-# A failing own check passes on only while signoff/pending lists it by name.
-listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed as open in signoff/pending"; }
+# A failing own check passes on only while signoff/pending has a row for each
+# item it failed on. The check prints every failing item as "FAIL KEY: ..."
+# and ends with "N failed". A log with a FAIL line that has no key, or
+# without that count (a crash, a missing file), fails.
+listed_miss = awk -v check='$(1)' -v log_file='$(2)' ' \
+	FILENAME == log_file { \
+		if (match($$0, /(^|[^[:alnum:]_-])FAIL [[:alnum:]_.-]+: /)) { \
+			key = substr($$0, RSTART, RLENGTH - 2); sub(/^.*FAIL /, "", key); keys[key]; items++; \
+		} else if ($$0 ~ /(^|[^[:alnum:]])FAIL([^[:alnum:]]|$$)/) { \
+			unkeyed++; \
+		} \
+		if ($$0 ~ /: [0-9]+ failed$$/) counted = $$(NF - 1); \
+		next; \
+	} \
+	{ listed[$$1]; } \
+	END { \
+		if (!items || unkeyed || counted != items) { \
+			print check ": failed, and its log lacks a key or the count of its failing items, so no row can pass it"; exit 1; \
+		} \
+		for (key in keys) if (!(key in listed)) { print check ": " key " failed, not listed in signoff/pending"; missing++; } \
+		if (missing) exit 1; \
+		for (key in keys) print check ": " key " failed, listed as open in signoff/pending"; \
+	}' $(2) signoff/pending
 # Wait for the background sessions in pids; status becomes 1 if one failed.
 wait_all = status=0; for pid in $$pids; do wait $$pid || status=1; done
-BAD_CASES := tests/cases/floorplan_wrong_layer.mk tests/cases/floorplan_flipped_macro.tcl
+BAD_CASES := tests/cases/floorplan_wrong_layer.mk tests/cases/floorplan_flipped_macro.tcl tests/cases/floorplan_pin_side.tcl \
+	tests/cases/floorplan_scan_domain.tcl
 
-.PHONY: snapshot grade synth floorplan place groute grt grt-report design-picture placement-check-bad ci-flow cts route finish eco clock-checks clock-checks-bad views floorplan-check floorplan-check-bad clean-run
+.PHONY: snapshot grade synth floorplan place groute grt grt-report design-picture placement-check-bad ci-flow cts route finish eco clock-checks clock-checks-bad views floorplan-check floorplan-check-bad listed-miss-bad clean-run
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -121,8 +143,7 @@ placement-check-bad:
 ci-flow: grade
 	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
 	$(CHECK_ENV) FLOW_ODB=3_3_place_gp.odb $(OPENROAD) flow/venosa_nta/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check.log
-	$(CHECK_ENV) FLOW_ODB=3_3_place_gp.odb $(OPENROAD) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log \
-		|| $(call listed_miss,floorplan-check)
+	$(MAKE) --no-print-directory floorplan-check CHECK_ODB=3_3_place_gp.odb
 
 # Clock tree, routing, GDS and the final report
 cts: grade
@@ -160,20 +181,41 @@ eco: grade
 		$(if $(ECO_PARASITICS),$(ECO_CORNERS))
 	$(ORFS) do-6_report do-gds
 
-# Trunk layers and widths, and core clock skew at each corner, on the
-# routed database.
+# Trunk layers and widths, and core clock skew at each corner, on a routed
+# database (by default RUN's final one). A trunk miss passes on while
+# signoff/pending lists it. A skew over the limit fails whatever it lists.
+CLOCK_RESULTS ?= $(RESULTS)
+CLOCK_ODB ?= 6_final.odb
+CLOCK_LOGS ?= $(LOGS)
+CLOCK_REPORTS ?= $(REPORTS)
+CLOCK_ENV = $(CHECK_ENV) FLOW_RESULTS=$(abspath $(CLOCK_RESULTS)) FLOW_REPORTS=$(abspath $(CLOCK_REPORTS)) \
+	FLOW_ODB=$(CLOCK_ODB)
 clock-checks:
+	mkdir -p $(CLOCK_LOGS) $(CLOCK_REPORTS)
 	status=0; \
-	$(CHECK_ENV) $(OPENROAD) flow/venosa_nta/trunk_report.tcl 2>&1 | tee $(LOGS)/trunk_report.log || status=1; \
+	if $(CLOCK_ENV) $(OPENROAD) flow/venosa_nta/trunk_report.tcl 2>&1 | tee $(CLOCK_LOGS)/trunk_report.log; then \
+		summary="trunk report pass"; \
+	elif $(call listed_miss,clock-checks,$(CLOCK_LOGS)/trunk_report.log); then \
+		summary="trunk report failed, listed"; \
+	else \
+		summary="trunk report FAIL"; status=1; \
+	fi; \
 	for corner in slow fast; do \
-		$(CHECK_ENV) SKEW_CORNER=$$corner $(OPENROAD) flow/venosa_nta/clock_skew.tcl 2>&1 | tee $(LOGS)/clock_skew_$$corner.log || status=1; \
+		if $(CLOCK_ENV) SKEW_CORNER=$$corner $(OPENROAD) flow/venosa_nta/clock_skew.tcl 2>&1 \
+				| tee $(CLOCK_LOGS)/clock_skew_$$corner.log; then \
+			summary="$$summary, skew at $$corner pass"; \
+		else \
+			summary="$$summary, skew at $$corner FAIL"; status=1; \
+		fi; \
 	done; \
+	echo "clock-checks: $$summary"; \
 	exit $$status
 
 # Bad inputs: the routed database with the rule off one trunk net, which the
 # trunk report must name, and with one register clocked through four delay
 # cells, which the skew check must fail at the fast corner, where the routed
-# design passes (run r27).
+# design passes (run r27). make clock-checks must fail on both, whatever
+# trunk miss signoff/pending lists.
 CLOCK_BAD := build/checks/clock_bad
 clock-checks-bad:
 	rm -rf $(CLOCK_BAD); mkdir -p $(CLOCK_BAD)
@@ -182,15 +224,18 @@ clock-checks-bad:
 		$(CHECK_ENV) BAD_CASE=$$case BAD_ODB=$(CURDIR)/$(CLOCK_BAD)/bad_$$case.odb \
 			$(OPENROAD) tests/clock/bad_db.tcl > $(CLOCK_BAD)/make_$$case.log 2>&1 || exit 1; \
 	done
-	status=0; $(CHECK_ENV) FLOW_RESULTS=$(CURDIR)/$(CLOCK_BAD) FLOW_REPORTS=$(CURDIR)/$(CLOCK_BAD) FLOW_ODB=bad_rule.odb \
-		$(OPENROAD) flow/venosa_nta/trunk_report.tcl > $(CLOCK_BAD)/trunk.log 2>&1 || status=$$?; \
+	status=0; $(MAKE) -s --no-print-directory clock-checks CLOCK_RESULTS=$(CLOCK_BAD) CLOCK_ODB=bad_rule.odb \
+		CLOCK_LOGS=$(CLOCK_BAD)/rule CLOCK_REPORTS=$(CLOCK_BAD)/rule > $(CLOCK_BAD)/rule.log 2>&1 || status=$$?; \
+	grep -E "^(trunk report: FAIL|clock-checks: )" $(CLOCK_BAD)/rule.log || true; \
 	net=$$(sed -n 's/^bad db: rule taken off //p' $(CLOCK_BAD)/make_rule.log); \
-	test $$status -ne 0 && test -n "$$net" && grep -qF "$$net - - - - - FAIL no non-default rule" $(CLOCK_BAD)/clock_trunks.txt
-	@echo "clock-checks-bad: the trunk report failed on the net without its rule, as it must"
-	status=0; $(CHECK_ENV) FLOW_RESULTS=$(CURDIR)/$(CLOCK_BAD) FLOW_ODB=bad_skew.odb SKEW_CORNER=fast \
-		$(OPENROAD) flow/venosa_nta/clock_skew.tcl > $(CLOCK_BAD)/skew.log 2>&1 || status=$$?; \
-	test $$status -ne 0 && grep -q "limit 0.6 ns: FAIL" $(CLOCK_BAD)/skew.log
-	@echo "clock-checks-bad: the skew check failed on the delayed register, as it must"
+	test $$status -ne 0 && test -n "$$net" && grep -qF "$$net - - - - - FAIL no non-default rule" $(CLOCK_BAD)/rule/clock_trunks.txt \
+		&& grep -q "clock-trunks-rule failed, not listed in signoff/pending" $(CLOCK_BAD)/rule.log
+	@echo "clock-checks-bad: make clock-checks failed on the net without its rule, as it must"
+	status=0; $(MAKE) -s --no-print-directory clock-checks CLOCK_RESULTS=$(CLOCK_BAD) CLOCK_ODB=bad_skew.odb \
+		CLOCK_LOGS=$(CLOCK_BAD)/skew CLOCK_REPORTS=$(CLOCK_BAD)/skew > $(CLOCK_BAD)/skew.log 2>&1 || status=$$?; \
+	grep -E "^(clock skew: FAIL|clock-checks: )" $(CLOCK_BAD)/skew.log || true; \
+	test $$status -ne 0 && grep -q "^clock skew: FAIL clock-skew-fast: " $(CLOCK_BAD)/skew.log
+	@echo "clock-checks-bad: make clock-checks failed on the delayed register, as it must"
 
 # Hand-off views of RUN's routed database in VIEW_DIR, with their checks and
 # a manifest. Each corner's timing view is written in a session of its own on
@@ -297,26 +342,49 @@ model-compare:
 	$(call compare_sessions,$(COMPARE_DIR),slow typical fast,$(VIEW_DIR))
 	python3 flow/venosa_nta/model_compare.py $(COMPARE_DIR) $(VIEW_DIR)/model_compare
 
-# The typical view with one setup arc shifted and one hold arc removed, which
-# the comparison must fail on, naming both.
+# Copies of the typical view that the comparison must fail on, each with the
+# messages its case file expects: one with a setup arc shifted and a hold arc
+# removed, and one with the grade's derates taken out of every compared arc.
+# The block is timed once for both.
 COMPARE_BAD := build/checks/model_compare_bad
-COMPARE_BAD_CASE := tests/cases/model_compare_bad.txt
+COMPARE_BAD_CASES := tests/cases/model_compare_bad.txt tests/cases/model_compare_underated.txt
 model-compare-bad:
-	rm -rf $(COMPARE_BAD); mkdir -p $(COMPARE_BAD)/views
-	python3 flow/venosa_nta/model_compare.py --edit $(COMPARE_BAD_CASE) $(VIEW_DIR)/venosa_nta_typical.lib \
-		$(COMPARE_BAD)/views/venosa_nta_typical.lib
-	$(call compare_sessions,$(COMPARE_BAD),typical,$(COMPARE_BAD)/views)
-	status=0; python3 flow/venosa_nta/model_compare.py $(COMPARE_BAD) --corners typical \
-		2>&1 | tee $(COMPARE_BAD)/compare.log || status=$$?; \
-	test $$status -eq 1
-	sed -n 's/^# expect: //p' $(COMPARE_BAD_CASE) | while read -r expected; do \
-		grep -F -- "$$expected" $(COMPARE_BAD)/compare.log \
-			|| { echo "model-compare-bad: no '$$expected'"; exit 1; }; \
+	rm -rf $(COMPARE_BAD); mkdir -p $(COMPARE_BAD)
+	$(CHECK_ENV) VIEW_CORNER=typical COMPARE_SIDE=block COMPARE_DIR=$(COMPARE_BAD)/block_typical \
+		COMPARE_SIGNOFF=$(COMPARE_SIGNOFF) $(OPENROAD) flow/venosa_nta/model_compare.tcl \
+		> $(COMPARE_BAD)/block_typical.log 2>&1 || { tail -n 3 $(COMPARE_BAD)/block_typical.log; exit 1; }
+	@for bad in $(COMPARE_BAD_CASES); do \
+		work=$(COMPARE_BAD)/$$(basename $$bad .txt); \
+		echo "model-compare-bad: $$bad"; \
+		mkdir -p $$work; \
+		ln -sfn ../block_typical $$work/block_typical; \
+		python3 flow/venosa_nta/model_compare.py --edit $$bad $(VIEW_DIR)/venosa_nta_typical.lib \
+			$$work/views/venosa_nta_typical.lib --block $(COMPARE_BAD)/block_typical/figures.txt; \
+		$(CHECK_ENV) VIEW_CORNER=typical COMPARE_SIDE=model COMPARE_DIR=$$work/model_typical \
+			COMPARE_LIB=$$work/views/venosa_nta_typical.lib $(STA) flow/venosa_nta/model_compare.tcl \
+			> $$work/model_typical.log 2>&1 || { tail -n 3 $$work/model_typical.log; exit 1; }; \
+		status=0; python3 flow/venosa_nta/model_compare.py $$work --corners typical > $$work/compare.log 2>&1 \
+			|| status=$$?; \
+		grep -m 8 -E "FAIL|the view matches" $$work/compare.log || true; \
+		test $$status -eq 1 || { echo "model-compare-bad: $$bad ended with status $$status, not 1"; exit 1; }; \
+		sed -n 's/^# expect: //p' $$bad | while read -r expected; do \
+			grep -qF -- "$$expected" $$work/compare.log \
+				|| { echo "model-compare-bad: $$bad failed without '$$expected'"; exit 1; }; \
+		done; \
 	done
-	@echo "model-compare-bad: the edited view failed the comparison, as it must"
+	@echo "model-compare-bad: every edited view failed the comparison, as it must"
 
+# Floorplan and scan targets on CHECK_ODB of RUN. A miss passes on while
+# signoff/pending lists every failing item. A bad case applies a settings
+# file read after config.mk (CHECK_SETTINGS) or an edit of the database
+# (CHECK_CASE).
+CHECK_SETTINGS ?=
+CHECK_CASE ?=
+FLOORPLAN_LOG ?= $(LOGS)/floorplan_check.log
 floorplan-check:
-	$(CHECK_ENV) FLOW_ODB=$(CHECK_ODB) $(OPENROAD) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+	$(CHECK_ENV) FLOW_ODB=$(CHECK_ODB) FLOW_SETTINGS="$(strip flow/venosa_nta/config.mk $(CHECK_SETTINGS))" \
+		CHECK_CASE=$(CHECK_CASE) $(OPENROAD) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(FLOORPLAN_LOG) \
+		|| $(call listed_miss,floorplan-check,$(FLOORPLAN_LOG))
 
 # Each bad case must make the check fail with its own message.
 floorplan-check-bad:
@@ -333,6 +401,25 @@ floorplan-check-bad:
 			|| { echo "floorplan-check-bad: $$bad failed without '$$expected'"; exit 1; }; \
 	done
 	@echo "floorplan-check-bad: every bad case was caught"
+
+# Each bad case must fail make floorplan-check on an item of its own, which
+# signoff/pending does not list, while the utilization miss stays listed.
+listed-miss-bad:
+	@for bad in $(BAD_CASES); do \
+		settings=; edit=; \
+		case $$bad in *.mk) settings=$$bad;; *.tcl) edit=$$bad;; esac; \
+		log=$(LOGS)/listed_$$(basename $$bad).log; \
+		expected=$$(sed -n 's/^# expect: //p' $$bad); \
+		echo "listed-miss-bad: $$bad"; \
+		if $(MAKE) -s --no-print-directory floorplan-check CHECK_SETTINGS=$$settings CHECK_CASE=$$edit \
+				FLOORPLAN_LOG=$(LOGS)/listed_check_$$(basename $$bad).log > $$log 2>&1; then \
+			echo "listed-miss-bad: $$bad passed make floorplan-check"; exit 1; \
+		fi; \
+		grep -E "^floorplan-check: (FAIL|[^ ]+ failed, )" $$log || true; \
+		grep -qF "$$expected" $$log && grep -q "^floorplan-check: [^ ]* failed, not listed in signoff/pending" $$log \
+			|| { echo "listed-miss-bad: $$bad failed without '$$expected' on an unlisted item"; exit 1; }; \
+	done
+	@echo "listed-miss-bad: every bad case failed make floorplan-check, as it must"
 
 clean-run:
 	rm -rf $(RUN_DIR)
@@ -444,12 +531,13 @@ signoff:
 	tail -n 20 build/signoff/views.log; \
 	$(MAKE) model-compare RUN=main COMPARE_SIGNOFF=build/signoff/full || status=1; \
 	$(MAKE) model-compare-bad RUN=main COMPARE_SIGNOFF=build/signoff/full || status=1; \
-	$(MAKE) clock-checks RUN=main || $(call listed_miss,clock-checks) || status=1; \
+	$(MAKE) clock-checks RUN=main || status=1; \
 	$(MAKE) clock-checks-bad RUN=main || status=1; \
-	$(MAKE) scan-shift RUN=main || $(call listed_miss,scan-shift) || status=1; \
+	$(MAKE) scan-shift RUN=main || status=1; \
 	$(MAKE) scan-shift-bad RUN=main || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) floorplan-check RUN=main CHECK_ODB=6_final.odb || $(call listed_miss,floorplan-check) || status=1; \
+	$(MAKE) floorplan-check RUN=main CHECK_ODB=6_final.odb || status=1; \
+	$(MAKE) listed-miss-bad RUN=main CHECK_ODB=6_final.odb || status=1; \
 	exit $$status
 
 # the README's test command
@@ -457,4 +545,5 @@ ci: grade model xcheck xcheck-bad reset-crossing reset-crossing-bad zoom-lane zo
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) ci-flow RUN=ci CPUS=$(CI_CPUS)
 	$(MAKE) floorplan-check-bad RUN=ci CHECK_ODB=3_3_place_gp.odb
+	$(MAKE) listed-miss-bad RUN=ci CHECK_ODB=3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/results/sky130hd/venosa_nta/base/3_3_place_gp.odb --out build/signoff/early

@@ -579,8 +579,8 @@ and each of its Liberty views at the block's ports and writes
 the sessions in ``build/checks/model_compare``. At each corner the block is
 read from its routed database with the functional constraints, propagated
 clocks, the grade's derates and sign-off's extraction of that corner
-(``COMPARE_SIGNOFF``, by default ``build/signoff/<run>``, used only if it was
-made from the same database, else the flow's SPEF). The view is read as the
+(``COMPARE_SIGNOFF``, by default ``build/signoff/<run>``, which must have been
+made from the same database). The view is read as the
 only cell of a one-instance top with the same clocks and port conditions. The
 comparison covers the setup and hold requirement of a few inputs of each
 interface against the clock edge at the clock pin, the clock-to-output of
@@ -590,13 +590,17 @@ block's outline.
 
 A difference within 20 ps or 2% of the block's figure, whichever is larger,
 is accepted. That is the usual agreement of an extracted model with its block,
-which keeps one check value per arc and one load table per output. Larger
-differences are flagged, and the script splits each into the derates and the
-extraction that the view leaves out, the single table for the earliest and
-latest output, and what is left, the model's own error. The script fails when
-that error exceeds the tolerance, or when a port, a figure or a file is
-missing. ``make model-compare-bad`` runs it on a copy of the typical view with
-one setup arc shifted and one hold arc removed, which it must fail on.
+which keeps one check value per arc and one load table per output. The script
+fails on any larger difference from the block as signed off, except the
+earliest output's, which the view's single table for the earliest and latest
+output sets. It also fails when the block was not timed on sign-off's
+extraction, or when a port, a figure or a file is missing. For each flagged
+difference it gives the part that the derates and the extraction account for,
+and where the view matches the block without derates or on the flow's
+extraction better than the block as signed off, it says which. ``make
+model-compare-bad`` runs it on two copies of the typical view, which it must
+fail on: one with a setup arc shifted and a hold arc removed, and one with the
+grade's derates taken out of every compared arc.
 
 The views of run v1 were compared with ``make model-compare RUN=main
 COMPARE_SIGNOFF=build/signoff/full`` within its ``make signoff``, on the

@@ -67,8 +67,13 @@ set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 puts [format "clock skew: clk_core at %s, %d sinks, parasitics from %s" $corner $counted $source]
 puts [format "clock skew: earliest %.3f ns at %s" {*}$earliest]
 puts [format "clock skew: latest %.3f ns at %s" {*}$latest]
-set figure [format "clock skew: %.3f ns, limit %.1f ns%s" $skew $limit_ns [expr {$estimate ? " (estimate)" : ""}]]
+set figure [format "%.3f ns, limit %.1f ns%s" $skew $limit_ns [expr {$estimate ? " (estimate)" : ""}]]
+
+# Key a miss by its corner. make clock-checks fails on it whatever
+# signoff/pending lists, since the limit is never relaxed.
 if {$skew > $limit_ns} {
-    error "$figure: FAIL"
+    puts "clock skew: FAIL clock-skew-$corner: $figure"
+    puts "clock skew: 1 failed"
+    exit 1
 }
-puts "$figure: pass"
+puts "clock skew: $figure: pass"

@@ -95,6 +95,17 @@ def split(reference, block, key):
     return 0.0, 0.0
 
 
+def one_table(reference, block, model, complete, key):
+    """What the view's single table for the earliest and latest output adds in the reference."""
+    quantity, port, edge = key
+    latest = ("output_max", port, edge)
+    if quantity != "output_min" or latest not in complete:
+        return 0.0
+    if abs(model[("underated",) + latest][0] - model[("underated",) + key][0]) >= SAME_NS:
+        return 0.0
+    return block[(reference,) + latest][0] - block[(reference,) + key][0]
+
+
 def compare(work, corners, problems, notes):
     rows = []
     for corner in corners:
@@ -114,6 +125,12 @@ def compare(work, corners, problems, notes):
             problems.append(f"{short}: the block's figures name no port")
         spef = " ".join(block_header.get("parasitics", ["?"]))
         print(f"model compare: {short}, block on {spef}")
+
+        # The block timed on the flow's extraction is not the block as signed
+        # off, so the comparison cannot pass on it.
+        if not any(key[0] == "flow_derated" for key in block):
+            problems.append(f"{short}: the block was timed on {spef}, not on sign-off's extraction of the same "
+                            "database, so the view is not compared with the block as signed off")
 
         # every figure on both sides
         passes = [timing for timing in REFERENCES if any(key[0] == timing for key in block)]
@@ -139,6 +156,7 @@ def compare(work, corners, problems, notes):
         print(f"model compare: {short}, {match}")
         notes.append(f"At {short} the block is read with ``{spef}``, and {match}.")
 
+        failed = 0
         for key in complete:
             quantity, port, edge = key
             signed_off = block[("derated",) + key][0]
@@ -151,32 +169,34 @@ def compare(work, corners, problems, notes):
             # view leaves out, the view's single table for the earliest and
             # latest output, and what is left, the model's own error.
             derate, extraction = split(reference, block, key)
-            one_table = 0.0
-            if quantity == "output_min":
-                latest = ("output_max", port, edge)
-                if latest in complete and abs(model[("underated",) + latest][0] - value) < SAME_NS:
-                    one_table = block[(reference,) + latest][0] - matched
-            unexplained = value - matched - one_table
+            single = one_table(reference, block, model, complete, key)
+            unexplained = value - matched - single
 
             over = abs(difference) > limit
             sense = ""
             if over and quantity in SAFE_SIGN:
                 sense = "pessimistic" if difference * SAFE_SIGN[quantity] > 0 else "optimistic"
             causes = [name for name, part in (("derates", derate), ("extraction", extraction),
-                                              ("one table", one_table), ("model", unexplained))
+                                              ("one table", single), ("model", unexplained))
                       if abs(part) > limit]
             rows.append({
                 "quantity": quantity, "port": port, "edge": edge, "corner": short,
                 "block_ns": signed_off, "model_ns": value, "difference_ns": difference,
                 "tolerance_ns": limit, "flag": "over" if over else "",
                 "sense": sense, "cause": ", ".join(causes) if over else "",
-                "derate_ns": derate, "extraction_ns": extraction, "one_table_ns": one_table,
+                "derate_ns": derate, "extraction_ns": extraction, "one_table_ns": single,
                 "unexplained_ns": unexplained, "model_derated_ns": model[("derated",) + key][0],
                 "block_pin": block[("derated",) + key][2],
             })
-            if abs(unexplained) > limit:
-                problems.append(f"{quantity} {port} {edge} at {short}: model {value:.3f} ns against "
-                                f"{matched:.3f} ns for {REFERENCES[reference]}, {unexplained:+.3f} ns apart")
+            # Only the single output table may stand between the view and the
+            # block as signed off.
+            expected = signed_off + one_table("derated", block, model, complete, key)
+            if abs(value - expected) > limit:
+                failed += 1
+                problems.append(f"{quantity} {port} {edge} at {short}: model {value:.3f} ns against {expected:.3f} ns "
+                                f"for the block as signed off, {value - expected:+.3f} ns apart")
+        if failed and reference != "derated":
+            problems.append(f"{short}: {match}, not {REFERENCES['derated']} ({spread('derated') * 1000:.1f} ps rms)")
     return rows
 
 
@@ -213,11 +233,72 @@ def write_rst(rows, path, title, notes):
     path.write_text("\n".join(text))
 
 
-def edit_liberty(case, source, target):
+# The view's arc and table that give each figure. The earliest output comes
+# from the latest one's table.
+ARCS = {
+    "setup": ("setup_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
+    "hold": ("hold_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
+    "output_max": ("rising_edge", {"rise": "cell_rise", "fall": "cell_fall"}),
+    "insertion_min": ("min_clock_tree_path", {"rise": "cell_rise", "fall": "cell_fall"}),
+    "insertion_max": ("max_clock_tree_path", {"rise": "cell_rise", "fall": "cell_fall"}),
+}
+
+
+def shift_table(text, pin, timing_type, table, shift):
+    """The text with every value of one table shifted, in each arc of that type on the pin."""
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        sys.exit(f"model compare: no pin {pin} in the view")
+    end = group_end(text, text.index("{", start))
+    body = text[start:end]
+    arc = r"timing\s*\(\s*\)\s*\{[^{}]*timing_type\s*:\s*" + timing_type + r"\s*;"
+    table_values = table + r"\s*\([^)]*\)\s*\{[^{}]*?values\s*\(([^)]*)\)"
+    shifted = 0
+    for match in reversed(list(re.finditer(arc, body))):
+        arc_end = group_end(body, body.index("{", match.start()))
+        values = re.search(table_values, body[match.start():arc_end])
+        if not values:
+            sys.exit(f"model compare: no {table} in the {timing_type} arc of {pin}")
+        first, last = match.start() + values.start(1), match.start() + values.end(1)
+        numbers = re.sub(r"-?[0-9.]+(?:e-?[0-9]+)?", lambda number: f"{float(number.group(0)) + shift:.5f}",
+                         body[first:last])
+        body = body[:first] + numbers + body[last:]
+        shifted += 1
+    if not shifted:
+        sys.exit(f"model compare: no {timing_type} arc on {pin} in the view")
+    return text[:start] + body + text[end:]
+
+
+def underate(text, block_path):
+    """The view with each compared figure moved by what the grade's derates add to the block."""
+    block, _ = read_figures(block_path, [])
+    if not block:
+        sys.exit(f"model compare: no block figures in {block_path}")
+    shifts = []
+    for (timing, quantity, port, edge), (value, _, _) in sorted(block.items()):
+        plain = ("underated", quantity, port, edge)
+        if timing != "derated" or quantity not in ARCS or plain not in block:
+            continue
+        timing_type, tables = ARCS[quantity]
+        shift = block[plain][0] - value
+        text = shift_table(text, port, timing_type, tables[edge], shift)
+        shifts.append(shift)
+    if not shifts:
+        sys.exit(f"model compare: {block_path} holds no figure without derates")
+    print(f"model compare: underate {len(shifts)} tables, by {min(shifts):+.3f} to {max(shifts):+.3f} ns")
+    return text
+
+
+def edit_liberty(case, source, target, block_path):
     text = source.read_text()
     for line in case.read_text().splitlines():
         words = line.split()
         if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "underate":
+            if block_path is None:
+                sys.exit(f"model compare: {case} needs the block's figures (--block)")
+            text = underate(text, block_path)
             continue
         action, pin, timing_type = words[:3]
         start = text.find(f'pin("{pin}")')
@@ -263,10 +344,11 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--edit", nargs=3, type=Path, metavar=("CASE", "SOURCE", "TARGET"),
                         help="write a copy of a Liberty view with the case's arcs shifted or dropped")
+    parser.add_argument("--block", type=Path, help="block figures for the edit 'underate'")
     arguments = parser.parse_args()
 
     if arguments.edit:
-        edit_liberty(*arguments.edit)
+        edit_liberty(*arguments.edit, arguments.block)
         return 0
     if arguments.work is None:
         parser.error("name the folder of the sessions' figures")

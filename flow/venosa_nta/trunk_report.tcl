@@ -47,6 +47,7 @@ proc in_boxes {boxes x y} {
 set segments 0
 set access_segments 0
 set failures 0
+set kinds {unrouted 0 rule 0 layers 0 width 0}
 set trunks [clock_trunk_nets $block {clk_core clk_demod hclk}]
 foreach net $trunks {
     set name [$net getName]
@@ -54,11 +55,13 @@ foreach net $trunks {
     if {$wire eq "NULL"} {
         puts $report "$name - - - - - FAIL not routed"
         incr failures
+        dict incr kinds unrouted
         continue
     }
     if {[$net getNonDefaultRule] eq "NULL"} {
         puts $report "$name - - - - - FAIL no non-default rule"
         incr failures
+        dict incr kinds rule
     }
 
     # A cell's clock pin is on li1 or met1 and a port's on met2 or met3, so
@@ -114,9 +117,11 @@ foreach net $trunks {
                         incr access_segments
                     } else {
                         set verdict "FAIL off met3 and met4"
+                        dict incr kinds layers
                     }
                 } elseif {$width < [dict get $trunk_width $layer_name]} {
                     set verdict "FAIL below double width"
+                    dict incr kinds width
                 }
                 if {[string match FAIL* $verdict]} {
                     incr failures
@@ -135,6 +140,18 @@ puts "trunk report: [llength $trunks] trunk nets, $segments segments ($access_se
 if {![llength $trunks] || !$segments} {
     error "trunk report: no trunk segment found"
 }
-if {$failures} {
-    error "trunk report: $failures trunk segments or nets fail the grade's rule"
+
+# Key each kind of miss on its own, so that a listed one lets no other pass.
+set failed 0
+foreach {kind what} {unrouted "trunk nets not routed" rule "trunk nets without the double-width rule"
+        layers "segments off met3 and met4 beyond pin access" width "segments below double width"} {
+    set count [dict get $kinds $kind]
+    if {$count} {
+        puts "trunk report: FAIL clock-trunks-$kind: $count $what"
+        incr failed
+    }
+}
+if {$failed} {
+    puts "trunk report: $failed failed"
+    exit 1
 }

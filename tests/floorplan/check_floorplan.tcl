@@ -6,9 +6,11 @@ source [file join $flow_dir outline.tcl]
 source [file join $flow_dir columns.tcl]
 source [file join $flow_dir scan_plan.tcl]
 
+# Print each failing item on a line of its own, under a key that a row of
+# signoff/pending can list.
 set failures 0
-proc fail {message} {
-    puts "floorplan-check: FAIL $message"
+proc fail {key message} {
+    puts "floorplan-check: FAIL $key: $message"
     incr ::failures
 }
 proc pass {message} {
@@ -51,7 +53,7 @@ set outline [venosa_outline]
 # routing and grid layers in the settings
 set layers [list [dict get $settings MIN_ROUTING_LAYER] [dict get $settings MAX_ROUTING_LAYER]]
 if {$layers ne $signal_layers} {
-    fail "signal layers are [join $layers -], not [join $signal_layers -]"
+    fail floorplan-routing-layers "signal layers are [join $layers -], not [join $signal_layers -]"
 } else {
     pass "signal layers [join $layers -]"
 }
@@ -96,9 +98,9 @@ foreach layer [dict keys $used] {
     }
 }
 if {[llength $stray]} {
-    fail "grid uses [join $stray {, }] beyond [join $grid_layers {, }]"
+    fail floorplan-grid-layers "grid uses [join $stray {, }] beyond [join $grid_layers {, }]"
 } elseif {![dict exists $used met5] || ![dict exists $used met4]} {
-    fail "grid lacks met4 or met5 straps"
+    fail floorplan-grid-layers "grid lacks met4 or met5 straps"
 } else {
     pass "grid on [join [lsort [dict keys $used]] {, }]"
 }
@@ -111,18 +113,18 @@ dict for {wrapper spot} [dict get $outline macros] {
         set instance [$block findInst $wrapper/sram]
     }
     if {$instance eq "NULL"} {
-        fail "no SRAM for $wrapper"
+        fail floorplan-macro-missing "no SRAM for $wrapper"
         continue
     }
     set box [$instance getBBox]
     set left [microns [$box xMin]]
     set bottom [microns [$box yMin]]
     if {[$instance getOrient] ne $orientation} {
-        fail "[$instance getName] is [$instance getOrient], not $orientation"
+        fail floorplan-macro-orientation "[$instance getName] is [$instance getOrient], not $orientation"
     } elseif {abs($left - $x) > 0.01 || abs($bottom - $y) > 0.01} {
-        fail [format "%s is at %.3f %.3f, not %.3f %.3f" [$instance getName] $left $bottom $x $y]
+        fail floorplan-macro-location [format "%s is at %.3f %.3f, not %.3f %.3f" [$instance getName] $left $bottom $x $y]
     } elseif {![$instance isFixed]} {
-        fail "[$instance getName] is not fixed"
+        fail floorplan-macro-fixed "[$instance getName] is not fixed"
     } else {
         pass [format "%s %s at %.3f %.3f" [$instance getName] $orientation $left $bottom]
     }
@@ -148,7 +150,7 @@ foreach instance [$block getInsts] {
         }
     }
     if {!$covered} {
-        fail "[$instance getName] has no hard blockage over its $halo um halo"
+        fail floorplan-keepout-blockage "[$instance getName] has no hard blockage over its $halo um halo"
     }
     lappend halos $ring
 }
@@ -167,10 +169,13 @@ foreach instance [expr {$legalized ? [$block getInsts] : {}}] {
         if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
             incr intruders
             if {$intruders <= 5} {
-                fail "[$instance getName] stands in a macro halo"
+                fail floorplan-keepout-cells "[$instance getName] stands in a macro halo"
             }
         }
     }
+}
+if {$intruders > 5} {
+    fail floorplan-keepout-cells "and [expr {$intruders - 5}] more cells in macro halos"
 }
 if {!$legalized} {
     pass "[llength $halos] halos are hard blockages; cells not judged before legalization"
@@ -191,7 +196,7 @@ set utilization [expr {100.0 * [dict get $synth_area total] / $free}]
 set figure [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2), target %.0f%%" \
     $utilization [dict get $synth_area total] $free $utilization_target]
 if {$utilization < $utilization_target} {
-    fail $figure
+    fail floorplan-utilization $figure
 } else {
     pass $figure
 }
@@ -205,7 +210,7 @@ dict for {region boxes} [dict get $outline regions] {
     set share [expr {100.0 * $cells / $area}]
     set figure [format "%s %.1f%% at synthesis (%.0f um2 of cells over %.0f um2)" $region $share $cells $area]
     if {$share > $column_limit} {
-        fail "$figure, above $column_limit%"
+        fail floorplan-column-utilization "$figure, above $column_limit%"
     } else {
         pass $figure
     }
@@ -229,12 +234,12 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$side eq ""} {
-        fail "port $name has no side in the targets"
+        fail floorplan-pin-targets "port $name has no side in the targets"
         continue
     }
     lassign [$bterm getFirstPinLocation] found x y
     if {!$found} {
-        fail "port $name is not placed"
+        fail floorplan-pin-placement "port $name is not placed"
         continue
     }
     set x [microns $x]
@@ -243,9 +248,12 @@ foreach bterm [$block getBTerms] {
     if {$actual ne $side} {
         incr misplaced
         if {$misplaced <= 5} {
-            fail "port $name is on side $actual, not $side"
+            fail floorplan-pin-sides "port $name is on side $actual, not $side"
         }
     }
+}
+if {$misplaced > 5} {
+    fail floorplan-pin-sides "and [expr {$misplaced - 5}] more ports off their sides"
 }
 if {!$misplaced} {
     pass "$signal_ports ports on their sides"
@@ -257,7 +265,7 @@ foreach {chain domain} $scan_chains {
     dict incr planned $domain
 }
 if {[llength $scan_chains] / 2 != 8 || [lsort -stride 2 $planned] ne [lsort -stride 2 $chain_targets]} {
-    fail "scan plan has chains $planned, not $chain_targets"
+    fail floorplan-scan-plan "scan plan has chains $planned, not $chain_targets"
 } else {
     pass "scan plan $planned"
 }
@@ -323,13 +331,13 @@ foreach {chain domain} $scan_chains {
         set net [[$next findITerm Q] getNet]
     }
     if {$length == 0} {
-        fail "chain $chain is not stitched"
+        fail floorplan-scan-stitching "chain $chain is not stitched"
     } elseif {"scan_out\[$chain\]" ni $ending} {
-        fail "chain $chain does not reach scan_out\[$chain\]"
+        fail floorplan-scan-stitching "chain $chain does not reach scan_out\[$chain\]"
     } elseif {$wrong} {
-        fail "chain $chain has $wrong flip-flops outside $domain"
+        fail floorplan-scan-domains "chain $chain has $wrong flip-flops outside $domain"
     } elseif {[string match $synchronizer_first_stage [$last getName]]} {
-        fail "chain $chain ends on a synchronizer's first stage, [$last getName]"
+        fail floorplan-scan-ending "chain $chain ends on a synchronizer's first stage, [$last getName]"
     } else {
         pass "chain $chain on $domain, $length flip-flops"
     }
@@ -341,7 +349,7 @@ foreach instance [$block getInsts] {
     }
 }
 if {$loose} {
-    fail "$loose scan flip-flops are in no chain"
+    fail floorplan-scan-coverage "$loose scan flip-flops are in no chain"
 } else {
     pass "every scan flip-flop is in a chain"
 }

@@ -140,9 +140,9 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make grt`, `make grt-report` | the flow through global routing with the clock tree in, and its judgement: timing by clock with the routes' parasitics, the nets through each channel, and pictures of the cell density, routing demand and overflow |
 | `make design-picture PICTURE_ODB=...` | the picture of a database: macros with their names, cells coloured by unit, channels |
 | `make finish` | the flow to GDS: clock tree, routing, fill and the final report |
-| `make clock-checks` | the clock-trunk report (layer and width of every trunk segment) and the core clock skew at each corner, on the routed database |
+| `make clock-checks` | the clock-trunk report (layer and width of every trunk segment) and the core clock skew at each corner, on the routed database; each kind of trunk miss has its own key (`clock-trunks-unrouted`, `-rule`, `-layers`, `-width`) and passes on only while `signoff/pending` has a row for it, and a skew over 0.6 ns at either corner always fails |
 | `make eco RUN=new ECO_FROM=old` | the scripted ECO stage on a copy of a routed run: with the run's extracted parasitics (or sign-off's own, at each corner, from `ECO_PARASITICS`), `flow/venosa_nta/eco.tcl` resizes slow clock gates, buffers slow clock nets among their sinks, gives a tree net with slow buffer loads a second driver beside the first, repeats `test_mode`, buffers SRAM outputs over their capacitance limit, repairs transition and capacitance, balances the core clock again where its spread exceeds 0.5 ns, repairs setup and hold, and removes clock cells whose output net has lost its loads; nets that an edit touched take the placement estimate, the others keep the extraction; it then routes the changed nets, repairs antennas and refills, and the flow's final report and GDS follow |
-| `make clock-checks-bad` | the same checks on two bad copies of the routed database (a trunk net without its rule, a register behind four delay cells), which must fail |
+| `make clock-checks-bad` | `make clock-checks` on two bad copies of the routed database (a trunk net without its rule, a register behind four delay cells), which must fail whatever trunk miss is listed |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift through every chain of a netlist, and its bad inputs |
 | `make signoff` | the whole flow from a clean run folder (`build/flow/routed`), then ECO rounds (`flow/venosa_nta/eco_rounds.sh`): each round runs sign-off's extraction of the run before it, times it at ss, tt and ff on that extraction (`flow/venosa_nta/eco_check.tcl`) and runs the ECO on it, until setup and hold are met, a round shrinks neither miss or fails, or `ECO_ROUNDS` (3) rounds have run; the best round becomes `build/flow/main` and each round is a line of `build/eco_rounds.txt`; then the hand-off views (log in `build/signoff/views.log`) beside `signoff run -j 8 --record` in both modes at every corner (it rewrites `runs/signoff.csv`), the views' comparison with the block and its bad input, and the project's own checks |
 | `make placement-check-bad` | the global placement divergence check (`flow/venosa_nta/placement_check.tcl`, which stops the flow) on the placer's lines of a diverged run, which it must fail; in CI |
@@ -150,8 +150,9 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make reset-crossing`, `make reset-crossing-bad` | the check that the core-in-reset status reaches the bus logic only through two `hclk` stages, and a top without them, which must fail |
 | `make zoom-lane`, `make zoom-lane-bad` | the zoom lane's 44-bit sums above 2^39 at unit level, and a 40-bit copy, which must fail |
 | `make views` | the hand-off views of `RUN` in `VIEW_DIR` (`build/views`), on sign-off's extraction of that run at each corner, which must exist. Liberty at ss, tt and ff, one session a corner and the three side by side, with the grade's derates, supply pins, transition limits and a header of insertion delays, clock-to-output ranges and the estimates that rest on the SRAM's typical view. The abstract LEF, obstructed on li1 and met1 to met4 with the met5 straps as `VDD` and `VSS` pins, the GDS with metal fill on met1 to met4, the netlists, the SPEF of each corner, the SDC of each mode, the grade, the clock-trunk report with its verdict, checks and a `MANIFEST` |
-| `make model-compare` | each Liberty view of `VIEW_DIR` against the routed block of `RUN` at ss, tt and ff, on sign-off's extraction in `COMPARE_SIGNOFF` (`build/signoff/$(RUN)`) if it was made from the same database. It compares the setup and hold of sample inputs, the clock-to-output of sample outputs, the insertion delays and the area, splits each difference into derates, extraction, the single output table and the model's own error, writes `model_compare.csv` and `.rst` beside the views and fails when the model's own error exceeds the larger of 20 ps and 2% |
-| `make model-compare-bad` | the same comparison at tt on a copy of the typical view with one setup arc shifted and one hold arc removed, which must fail on both |
+| `make model-compare` | each Liberty view of `VIEW_DIR` against the routed block of `RUN` at ss, tt and ff, on sign-off's extraction in `COMPARE_SIGNOFF` (`build/signoff/$(RUN)`), which must have been made from the same database. It compares the setup and hold of sample inputs, the clock-to-output of sample outputs, the insertion delays and the area with the block as signed off, writes `model_compare.csv` and `.rst` beside the views and fails on any difference over the larger of 20 ps and 2% other than the earliest output's single table, naming the condition (no derates, the flow's extraction) that the view matches instead |
+| `make model-compare-bad` | the same comparison at tt on two copies of the typical view, one with a setup arc shifted and a hold arc removed and one without the grade's derates, each of which must fail with its own messages |
+| `make floorplan-check`, `make floorplan-check-bad`, `make listed-miss-bad` | the floorplan and scan targets on a placed or routed database, each failing item under its own key (`floorplan-utilization`, `floorplan-pin-sides`, `floorplan-macro-orientation` and so on) that passes on only while `signoff/pending` has a row for it; the bad cases (wrong routing layers, a flipped macro, a pin on the wrong side, a chain across two domains), which must fail the check, and must fail `make floorplan-check` itself while utilization is listed |
 
 The specification, with the floorplan, is in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, the design review in
