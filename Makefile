@@ -454,14 +454,18 @@ xcheck-bad:
 	if tests/xcheck/run.sh --no-reset; then echo "xcheck-bad: a bench without reset passed"; exit 1; fi
 	@echo "xcheck-bad: the bench without reset failed, as it must"
 
-# the core-in-reset status into hclk, and the same check on a top that
-# bypasses its two stages, which must fail
+# the core-in-reset status into hclk and the front-end-in-reset status into
+# clk_core, and the same checks on a top that bypasses their two stages, which
+# must fail
 reset-crossing:
 	python3 tests/cdc/reset_crossing.py --out build/checks/reset_crossing
+	python3 tests/cdc/reset_crossing.py --reset rst_demod_n --clock clk_core --out build/checks/reset_crossing_demod
 
 reset-crossing-bad:
 	status=0; python3 tests/cdc/reset_crossing.py --bad --out build/checks/reset_crossing_bad || status=$$?; test $$status -eq 1
-	@echo "reset-crossing-bad: the bypassed top failed, as it must"
+	status=0; python3 tests/cdc/reset_crossing.py --bad --reset rst_demod_n --clock clk_core \
+		--out build/checks/reset_crossing_demod_bad || status=$$?; test $$status -eq 1
+	@echo "reset-crossing-bad: the bypassed top failed both checks, as it must"
 
 # the zoom lane's 44-bit sums above 2^39, and a 40-bit copy, which must fail
 zoom-lane:

@@ -1,4 +1,4 @@
-// Venosa-NTA top level without the core-in-reset stages
+// Venosa-NTA top level without the in-reset status stages
 
 module venosa_nta #(
     parameter ZOOM_LANES = 1
@@ -67,6 +67,16 @@ module venosa_nta #(
 
     // bus logic takes the status straight from the synchronizer
     assign core_ready = core_ready_async;
+
+    // capture takes the front-end-in-reset status straight from its synchronizer
+    wire demod_ready_async;
+
+    nta_reset_sync demod_ready_sync (
+        .clk(clk_core),
+        .rst_n(rst_demod_n),
+        .test_mode(test_mode),
+        .rst_sync_n(demod_ready_async)
+    );
 
     // register bridge
     wire        bus_request;
@@ -247,6 +257,7 @@ module venosa_nta #(
         .interval_word(capture_interval_word),
         .arm_request(arm_request),
         .arm_acknowledge(arm_acknowledge),
+        .frontend_ready(demod_ready_async),
         .fifo_empty(fifo_empty),
         .fifo_data(fifo_read_data),
         .fifo_read(fifo_read),

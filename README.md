@@ -147,7 +147,7 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make signoff` | the whole flow from a clean run folder (`build/flow/routed`), then ECO rounds (`flow/venosa_nta/eco_rounds.sh`): each round runs sign-off's extraction of the run before it, times it at ss, tt and ff on that extraction (`flow/venosa_nta/eco_check.tcl`) and runs the ECO on it, until setup and hold are met, a round shrinks neither miss or fails, or `ECO_ROUNDS` (3) rounds have run; the best round becomes `build/flow/main` and each round is a line of `build/eco_rounds.txt`; then the hand-off views (log in `build/signoff/views.log`) beside `signoff run -j 8 --record` in both modes at every corner (it rewrites `runs/signoff.csv`), the views' comparison with the block and its bad input, and the project's own checks |
 | `make placement-check-bad` | the global placement divergence check (`flow/venosa_nta/placement_check.tcl`, which stops the flow) on the placer's lines of a diverged run, which it must fail; in CI |
 | `make cells` | the cell count at each lane count |
-| `make reset-crossing`, `make reset-crossing-bad` | the check that the core-in-reset status reaches the bus logic only through two `hclk` stages, and a top without them, which must fail |
+| `make reset-crossing`, `make reset-crossing-bad` | the check that the core-in-reset status reaches the bus logic only through two `hclk` stages and the front-end-in-reset status reaches the capture only through two `clk_core` stages, and a top without them, which must fail both |
 | `make zoom-lane`, `make zoom-lane-bad` | the zoom lane's 44-bit sums above 2^39 at unit level, and a 40-bit copy, which must fail |
 | `make views` | the hand-off views of `RUN` in `VIEW_DIR` (`build/views`), on sign-off's extraction of that run at each corner, which must exist. Liberty at ss, tt and ff, one session a corner and the three side by side, with the grade's derates, supply pins, transition limits and a header of insertion delays, clock-to-output ranges and the estimates that rest on the SRAM's typical view. The abstract LEF, obstructed on li1 and met1 to met4 with the met5 straps as `VDD` and `VSS` pins, the GDS with metal fill on met1 to met4, the netlists, the SPEF of each corner, the SDC of each mode, the grade, the clock-trunk report with its verdict, checks and a `MANIFEST` |
 | `make model-compare` | each Liberty view of `VIEW_DIR` against the routed block of `RUN` at ss, tt and ff, on sign-off's extraction in `COMPARE_SIGNOFF` (`build/signoff/$(RUN)`), which must have been made from the same database. It compares the setup and hold of sample inputs, the clock-to-output of sample outputs, the insertion delays and the area with the block as signed off, writes `model_compare.csv` and `.rst` beside the views and fails on any difference over the larger of 20 ps and 2% other than the earliest output's single table, naming the condition (no derates, the flow's extraction) that the view matches instead |

@@ -3,7 +3,8 @@
 `rst_core_n` asserts asynchronously. It clears the core's flip-flops through
 the core reset synchronizer and clears the core-in-reset synchronizer in
 `hclk` directly, so all of their outputs change at an arbitrary point of the
-`hclk` cycle. In test mode the reset synchronizers pass the port straight
+`hclk` cycle. `rst_demod_n` does the same to the front-end-in-reset
+synchronizer in `clk_core`, which the capture's core side reads. In test mode the reset synchronizers pass the port straight
 through, so the port itself changes the same nets. An `hclk` flip-flop that
 takes one of these signals through logic can be caught in its setup window,
 and the bus state, request and response flip-flops can then disagree. This
@@ -20,6 +21,9 @@ is flattened and mapped to single-bit cells, and the netlist and `yosys.log`
 are written under `build/cdc`, or DIR. A run takes about 30 s and prints its
 progress. On the current RTL the check passes, because the status reaches
 the AHB-Lite slave only through the two `hclk` stages of `core_ready_stages`.
+`make reset-crossing` also runs it with `--reset rst_demod_n --clock clk_core`,
+where it passes because the front-end-in-reset status reaches the capture only
+through the two `clk_core` stages of `demod_ready_stages`.
 
 For every flip-flop clocked from `hclk` that `rst_core_n` does not clear, the
 check follows its data inputs (D, enable and synchronous reset) back through
@@ -51,7 +55,9 @@ other RTL.
 
 `venosa_nta_bypassed.v` is a copy of `rtl/venosa_nta.v` in which the AHB-Lite
 slave takes the core-in-reset status straight from `core_ready_sync`, without
-the two `hclk` stages of `core_ready_stages`. It is test data, not part of the
+the two `hclk` stages of `core_ready_stages`, and the capture takes the
+front-end-in-reset status straight from `demod_ready_sync`, without
+`demod_ready_stages`. It is test data, not part of the
 design. With `--bad` the check reads it in place of the top, under
 `build/cdc/bad` or DIR/bad, and must end with `RESET CROSSING FAIL` and exit
 code 1, with these paths, each from both `core_ready_sync.stage2` and
@@ -64,6 +70,12 @@ code 1, with these paths, each from both `core_ready_sync.stage2` and
 | `hrdata` | 32 |
 | `hreadyout` | 1 |
 | `hresp` | 1 |
+
+With `--reset rst_demod_n --clock clk_core` it must fail in the same way, with
+paths from `rst_demod_n` through `capture.frontend_lost` into the capture's
+`capture_lost`, `capture_stamp_valid`, `capture_stamp_word`,
+`capture_interval_word`, `capture_fft_write_address` and
+`capture_fft_write_data` registers.
 
 The copy must follow the top when its ports or instances change. If it does
 not elaborate, the bad run stops with exit code 2 instead of failing on these
