@@ -2,6 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+
+# Keep the platform's probe and low-power cells out of the repairs, as the
+# flow's own stages do. A probe cell's met5 shapes fail the final report's
+# power grid check.
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] clock_trunks.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 set block [ord::get_db_block]
