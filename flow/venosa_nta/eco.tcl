@@ -226,7 +226,10 @@ report_checks -path_delay min -digits 3
 puts "eco: [eco_remove_unloaded_clock_cells] clock cells without a load removed"
 
 # Legalize only what changed: every other placed cell is locked meanwhile,
-# except the tie cells, which may have to move for their padding.
+# except the tie cells, which may have to move for their padding. The padding
+# must be set before this legalization, or the check after the fill fails on
+# a tie cell that a new cell abuts.
+source [file join [file dirname [info script]] padding.tcl]
 set changed_insts {}
 set locked_insts {}
 set locations [dict create]
