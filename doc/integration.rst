@@ -21,6 +21,12 @@ Sign-off of run v1 did not pass. One register-to-register path in the
 ``clk_core`` domain misses setup by 0.010 ns at ss, 89 pins are over the
 0.75 ns transition limit at ss and 2 at tt, and the die area is over its goal.
 
+Run v1 has the RTL of release 1.0. The present RTL adds the
+front-end-in-reset status (four flip-flops in ``clk_core`` and the logic that
+ends a capture with ``LOST``), and no layout of it has been signed off yet.
+Its views will differ from run v1's by those cells and by an arc from
+``rst_demod_n`` to ``clk_core``.
+
 Outline and pins
 ----------------
 

@@ -90,3 +90,6 @@ p1b,2026-12-26,4dbdf03+,ECO round,-0.006,,-0.143,,,496494,probe on m11 eco3 with
 v1eco3,2026-12-26,b29232b,ECO round (stopped),,,,,,496494,probe: v1's third ECO round again on eco2 with its sign-off extraction at 4 threads; the detailed router stopped on the same assertion in GuideProcessor::genGuides (runs/v1_release.rst)
 d1,2026-12-27,9d092b0+,tree step,,,,,,496494,repeatability: make cts with the clock sinks ordered by name at 3 threads; same log as d2 through the hoist and balance and hold repair; legalized HPWL 3420600.1 um (runs/d1_tree_repeat.rst)
 d2,2026-12-27,9d092b0+,tree step,,,,,,496494,as d1 beside it; legalized HPWL 3420611.8 um from the same 3418310.5 um; 4_1_cts checksum differs from d1 (runs/d1_tree_repeat.rst)
+g1b,2026-12-27,a547069,global route,,,,195,,496494,"probe: make grt of a547069's flow (clock sinks ordered by name) on v1's placement; first global route overflow 195 (max 2 horizontal, 4 vertical) where v1 and m11, the same placement with trees built in handle order, had 0; its logs went with the machine and are not kept"
+v2,2026-12-27,c0f559d,ECO round 1 (not signed off),-1.696,,-0.646,230,0,496494,"make signoff of c0f559d (RTL mend: front-end-in-reset status) at 12 threads, flow of a547069: 68,187 cells; first global route overflow 230 (14 gcells, four regions); detailed routing 44,815 to 0; routed on sign-off's extraction setup -0.396 ns at ss, hold met, 1,234 transition pins; ECO round 1 stopped on a probe cell (PSM-0069, fixed e4f7396) and on the tie cell padding (DPL-0033, fixed 18a8464); run again at 18a8464 with ECO_ROUNDS=2: one trunk net routed 3,975 um long beside fft_bank0, setup -1.696 ns at ss, hold -0.646/-0.439/-0.231 ns at ss/tt/ff; sign-off stopped (runs/v2_make_signoff.rst)"
+p2,2026-12-27,9d092b0,global route,,,,279,,496494,"probe: the tree step and global route of release 1.0's flow (clock sinks in handle order) on v2's placement; overflow 279 in the same four regions as v2's 230, so the overflow follows v2's placement, not the sink order (runs/v2_make_signoff.rst)"

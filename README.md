@@ -13,81 +13,99 @@ and an AHB-Lite slave.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. It is not signed off. Its figures
-come from run v1, `make signoff` on a fresh clone of commit b29232b
-(`runs/v1_release.rst`). From b29232b to the release only the README, the
-records in `runs/`, `doc/` and `signoff/pending` changed, so the flow, RTL,
-constraints and sign-off configuration of the release are those that v1 ran.
+The block is not signed off. The present RTL (commit c0f559d) mends a hang
+of release 1.0: a `rst_demod_n` pulse near an ARM could leave `BUSY` set for
+good, with no `LOST` and no interrupt. The front end's reset now reaches the
+capture in `clk_core` through a front-end-in-reset status, and a capture that
+is armed while the front end is in reset, or in progress when it falls, ends
+with `LOST` (specification, Capture). The testbench's `reset_arm` test sweeps
+the reset across the ARM handshake and fails on the earlier RTL.
 
-v1 routed without global-route overflow and without a detailed-routing
-violation. Its third ECO round stopped on an assertion in the detailed
-router, and its second round left setup 0.010 ns short at ss on one
-endpoint, with hold met at every corner. Its `signoff run` in both modes at
-every corner gave SIGNOFF FAIL with 25 checks passed: slack failed on that
-endpoint, and the electrical check (89 pins over the 0.75 ns transition
-limit at ss, 2 at tt) and the die area are open and listed in
-`signoff/pending`. LVS, DRC, antennas, IR drop, power, clocks, equivalence,
-gate-level simulation, crossings, bench, coverage and mutants passed. The
-hand-off views were built from v1's final database and agree with the block
-(`make model-compare`), and the scan shift, the core clock skew and the
-four-state reset checks passed. The clock-trunk report and the floorplan
-check's utilization fail and are listed. `signoff run --release` on v1's
-database gave SIGNOFF FAIL with 26 checks passed: it failed slack on the
-setup miss, and electrical and goals on the listed misses, since the release
-bars allow nothing open.
+The present RTL has no routed database that went through sign-off. Its run,
+v2 (`make signoff` of c0f559d, `runs/v2_make_signoff.rst`), routed without a
+detailed-routing violation after a global route that overflowed by 230, and
+its first ECO round stopped twice on faults of the ECO script (a probe cell
+in the repair, the tie cells' padding), both mended since. The round that
+then ran routed one clock trunk net (`clknet_4_9_0_clk_core_root`) 3,975 µm
+long for pins 250 µm apart, through the congested engine column, which left
+setup −1.696 ns at ss and hold misses at every corner. It was not signed off.
 
-Open, each with its cause in `signoff/pending`:
+Release 1.0 is the commit tagged `v1.0`, with the earlier RTL. Its figures,
+which the table below gives, come from run v1, `make signoff` on a fresh
+clone of commit b29232b (`runs/v1_release.rst`). v1 routed without
+global-route overflow, and its `signoff run` gave SIGNOFF FAIL with 25 checks
+passed: setup 0.010 ns short at ss on one endpoint, with the electrical
+check (89 pins over the 0.75 ns transition limit at ss, 2 at tt) and the die
+area listed in `signoff/pending`. LVS, DRC, antennas, IR drop, power, clocks,
+equivalence, gate-level simulation, crossings, bench, coverage and mutants
+passed, and so did the hand-off views' comparison with the block, the scan
+shift, the core clock skew and the four-state reset check. The clock-trunk
+report and the floorplan check's utilization fail and are listed.
 
-- Setup at ss: −0.010 ns on one endpoint, after the router's assertion
-  stopped the third ECO round, which had met setup on its own estimate. Run
-  m11, with the same flow, met setup after three rounds (+0.077 ns); the tree
-  step is not repeatable between runs (`runs/v1_release.rst`).
-- Transition: 66 leaf clock buffer inputs on two H-tree nets whose drivers
-  carry 40 and 26 leaf buffers, and those two drivers, two clock gate pins
-  at the ends of their hoist buffers' wires, 15 signal pins (6 in the
-  twiddle ROM, where m11's slow nets had routes several times their span)
-  and 4 antenna diodes. A second driver beside each overloaded tree
-  driver took an ECO round from 102 to 18 pins at ss but left hold misses
-  (probe p1b, `runs/p1_tree_driver_clone.rst`).
+Open, each with its cause in `signoff/pending` where sign-off or one of the
+project's checks measures it:
+
+- A routed and signed-off database of the present RTL (run v2 above).
+- Global-route overflow in run v2 (230, 14 gcells each one or two tracks
+  over, in four regions: beside `fft_bank0` in the engine column, beside
+  `ref_mem0` in the west column, under the AHB-Lite pins and at the
+  pass-through's east pins). Runs v1 and m11 had none. Release 1.0's tree
+  step on v2's placement overflowed by 279 in the same regions (probe p2),
+  and the present tree step on v1's placement by 195 (probe g1b), so these
+  regions stand at capacity and small changes of placement or tree move them
+  over it. The ECO's long trunk route in v2 lies in the first of them.
+- Setup at ss in v1: −0.010 ns on one endpoint, after the router's assertion
+  stopped its third ECO round. Run m11 met setup after three rounds
+  (+0.077 ns).
+- Transition in v1: 66 leaf clock buffer inputs on two H-tree nets whose
+  drivers carry 40 and 26 leaf buffers, and those two drivers, two clock gate
+  pins at the ends of their hoist buffers' wires, 15 signal pins and 4
+  antenna diodes.
 - The outline: 4,739,384 µm² at 24.4% starting utilization against
   3,810,000 µm² at 45%. Three arrangements at the locked outline failed
   placement or overflowed global routing by about 110,000, and 24.4% is the
   smallest outline that global routing clears (runs f1 to f3, f1o, u30, u25,
   u20, a3; derivation in `doc/specification.rst`).
-- The clock-trunk report: 980 of 5,751 trunk segments leave met3 and met4
-  beyond pin access, most within 8 µm of a pin of their net.
-- The cell count is 68,197 against about 38,000 (full-precision complex
-  multipliers, the peak search's power units and fast adders).
+- The clock-trunk report: 980 of 5,751 trunk segments in v1 leave met3 and
+  met4 beyond pin access, most within 8 µm of a pin of their net.
+- The cell count is 68,187 at synthesis in run v2 (68,197 in v1) against
+  about 38,000 (full-precision complex multipliers, the peak search's power
+  units and fast adders).
 
-Since release 1.0 the flow orders the clock sinks by name, so that the clock
-gate hoist and the balance take the same steps in every run (the detailed
-placement after the tree step's hold repair still differs between two runs
-of the same input, runs d1 and d2, `runs/d1_tree_repeat.rst`), and each ECO
-round gives a second driver to a
-tree net whose buffer loads see more than 0.7 ns and removes a clock cell
-whose output net has lost its loads (probe p1b). Neither change has been
-through `make signoff` yet.
+Since release 1.0 the project's own checks fail on every item but a listed
+one: the floorplan check, the trunk report and the skew check give each
+failing item its own key, a failing check passes on only while
+`signoff/pending` lists every key it failed on, and a skew over 0.6 ns fails
+whatever is listed. The timing-model comparison fails unless each view
+matches the block as signed off, and the pending rows of sign-off name the
+items that missed in v1. The flow orders the clock sinks by name, so that the
+clock gate hoist and the balance take the same steps in every run (runs d1
+and d2), and each ECO round gives a second driver to a tree net whose buffer
+loads see more than 0.7 ns, removes a clock cell whose output net has lost
+its loads, keeps the platform's dont-use cells out and pads the tie cells
+before it legalizes.
 
-RTL freeze: the RTL is frozen at commit 463246e. A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 463246e and changed once since, at
+commit c0f559d, for the hang that the `reset_arm` test shows. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), run v1 |
-| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, run v1 |
+| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 0049f4e; the same in run v1 |
+| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 0049f4e; the same in run v1 |
 | zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v1 |
 | size | about 38,000 cells | 68,197 cells at synthesis (miss); sign-off's own limit (65,236 logic cells against 114,000) passes | sign-off `size`, run v1 |
-| bench runs | BENCH PASS, under 40 s | 10 of 10 pass, 30.9 s of RTL simulation | sign-off `bench`, run v1 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutant 1 proved equivalent) and 18 of 20 (90%); 25 of 30 when the proof of mutant 1 is left undecided (see below) | sign-off `mutants`, run v1 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, run v1 |
+| bench runs | BENCH PASS, under 40 s | 11 of 11 pass, 30.6 s of RTL simulation | sign-off `bench`, CI of 0049f4e |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 0049f4e |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 0049f4e |
 | core clock setup, ss with derates | WNS at least 0 | −0.010 ns on 1 of 18,124 endpoints, `engine/twiddle1[21]` to `engine/butterfly1/multiplier` (miss); −0.159 ns before the ECO rounds; +0.077 ns in m11, the same flow after three rounds | sign-off `slack`, run v1 after ECO round 2 |
 | hold, every corner | WNS at least 0 | +0.328 ns at ss, +0.154 ns at tt, +0.117 ns at ff | sign-off `slack`, run v1 after ECO round 2 |
 | transition and capacitance | Liberty's and the grade's limits | 89 pins over 0.75 ns at ss, 2 at tt, none at ff: 66 leaf clock buffer inputs on two H-tree nets and their two drivers, two clock gate pins (worst `ref_mem0.p0_read_gate/latch/CLK` 1.304 ns at ss, 0.887 ns at tt), 15 signal pins, 4 diodes (miss); no capacitance pin; every port buffered; 967 pins at ss before the ECO rounds | sign-off `electrical`, run v1 after ECO round 2 |
 | clock transition | 150 ps at tt | 145.41 ps at `passthrough/data_out[12]`, 0 of 8,083 clock pins over | sign-off `clocks`, run v1 |
 | port register skew | 0.5 ns | 0.105 ns on `clk_demod` (314 port registers), 0.192 ns on `clk_core`, 0.142 ns on `hclk`, at ss | sign-off `clocks`, run v1 |
-| global-route overflow | 0 | 0 | flow log, run v1 |
+| global-route overflow | 0 | 0; 230 in run v2 (miss) | flow log, runs v1 and v2 |
 | detailed routing | no violation | none (43,932 after the first iteration, 0 after the seventeenth and after the antenna round) | sign-off `routing` and `drc`, run v1 |
 | antennas | none | none | sign-off `antenna`, run v1 |
 | LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v1 |
@@ -100,13 +118,15 @@ reason from a report, a review or a failing test.
 | clock trunks on met3 and met4 at double width | every trunk segment | 980 of 5,751 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); every trunk net has the rule | `make clock-checks`, run v1 |
 | scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v1 |
 | hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself | `make model-compare`, run v1 |
-| reset crossing into `hclk` | none unsynchronized | pass; the earlier top fails | `make reset-crossing` in CI |
+| reset crossings into `hclk` and `clk_core` | none unsynchronized | pass; the bypassed top fails both | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
-The mutant bar holds only when sign-off proves mutant 1 (the lost reset of
-`zoom.last_pipe`) equivalent within its time limit, and no test can catch
-it: the zoom and the sequencer share one reset, the zoom stays idle for at
-least ten core cycles after any reset ends while every cycle shifts a zero
+The mutant bar holds only when sign-off proves mutants 1 and 8 equivalent
+within its time limit, as the CI run of commit 0049f4e and a local run of the
+same RTL and testbench did. Mutant 8 (bit 27 of an AND in the peak search's
+majority compressor held at 0) is new in the draw since the RTL mend. No test
+can catch mutant 1 (the lost reset of `zoom.last_pipe`): the zoom and the
+sequencer share one reset, the zoom stays idle for at least ten core cycles after any reset ends while every cycle shifts a zero
 into `last_pipe`, and `last_pipe` is read only in the streaming state, so
 its six stale bits are gone before the first read under every reset that
 the specification allows. A scratch bench that kept the stale bits and
@@ -121,7 +141,7 @@ was checked, and the 4,096 rounded phases were simulated against a mutated
 copy, in a study that is not part of the repository). Mutant 7 removes a
 saturation that the first butterfly never reaches after the
 block-floating-point shift. Mutant 23 matters only with 7 to 9 words in the
-FIFO, which never fills. Mutant 29 adds reads past the last group whose data
+FIFO, which never fills. Mutant 30 adds reads past the last group whose data
 nothing uses. The control survivors 97 and 109 are of the same kind (a read
 pointer that is drained either way, idle reads of address 0).
 
