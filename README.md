@@ -68,6 +68,9 @@ project's checks measures it:
   u20, a3; derivation in `doc/specification.rst`).
 - The clock-trunk report: 980 of 5,751 trunk segments in v1 leave met3 and
   met4 beyond pin access, most within 8 µm of a pin of their net.
+- The bench's RTL simulation time: 41.0 s in the CI run of 53abfc5 against
+  40 s (30.6 s in that of 0049f4e), since the `reset_arm` test, a capture
+  after each of its 72 resets, adds 8 to 11 s.
 - The cell count is 68,187 at synthesis in run v2 (68,197 in v1) against
   about 38,000 (full-precision complex multipliers, the peak search's power
   units and fast adders).
@@ -97,7 +100,7 @@ change needs a reason from a report, a review or a failing test.
 | longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 0049f4e; the same in run v1 |
 | zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v1 |
 | size | about 38,000 cells | 68,197 cells at synthesis (miss); sign-off's own limit (65,236 logic cells against 114,000) passes | sign-off `size`, run v1 |
-| bench runs | BENCH PASS, under 40 s | 11 of 11 pass, 30.6 s of RTL simulation | sign-off `bench`, CI of 0049f4e |
+| bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 30.6 s of RTL simulation in CI of 0049f4e and 41.0 s in CI of 53abfc5 (miss), of which `reset_arm` took 8.2 and 11.2 s and the other ten about 27 s, so the sum sits at the limit and moves with the machine's load | sign-off `bench`, CI of 0049f4e and 53abfc5 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 0049f4e |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 0049f4e |
 | core clock setup, ss with derates | WNS at least 0 | −0.010 ns on 1 of 18,124 endpoints, `engine/twiddle1[21]` to `engine/butterfly1/multiplier` (miss); −0.159 ns before the ECO rounds; +0.077 ns in m11, the same flow after three rounds | sign-off `slack`, run v1 after ECO round 2 |
