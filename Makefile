@@ -23,7 +23,7 @@ DESIGN_CONFIG := $(CURDIR)/flow/venosa_nta/config.mk
 
 # Floorplan sizes given on the command line reach the check scripts too.
 FLOORPLAN_SETTINGS := FLOORPLAN_OUTLINE FLOORPLAN_MARGIN FLOORPLAN_HALO FLOORPLAN_COLUMNS FLOORPLAN_CHANNELS \
-	FLOORPLAN_PASS_BAND
+	FLOORPLAN_PASS_BAND FLOORPLAN_PIN_INSET
 $(foreach name,$(FLOORPLAN_SETTINGS),$(if $(filter command line,$(origin $(name))),$(eval export $(name))))
 
 # kit views

@@ -635,7 +635,8 @@ Track budget
 Signals route on met1 to met4, and the macros block all four layers, so every
 net between two logic regions runs through a channel, a gap or a logic column.
 After the grid and the global router's reserve (45% on met1, 35% on met2, 10%
-on met3 and met4) one micrometre of channel carries:
+on met3, none on met4, whose straps already take their tracks) one micrometre
+of channel carries:
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +655,7 @@ on met3 and met4) one micrometre of channel carries:
      - 1.41
    * - vertical
      - met4 (0.92 µm pitch, 1.6 µm straps every 27.14 µm)
-     - 0.92
+     - 1.02
 
 A horizontal channel thus carries 2.94 nets per micrometre of height at the
 router's full capacity. A double-width clock trunk on met3 blocks both
@@ -870,7 +871,9 @@ soft blockage, so that only the flip-flops beside the macro pins and
 repeaters stand there.
 
 The AHB-Lite pins, ``irq``, ``hclk`` and ``hresetn`` stand on the north edge
-over the west-centre column, the core clock and reset over the centre macro
+over the west-centre column, at least 14 µm inside its edges, since a pin at
+the edge enters a routing cell that the neighbouring macro's halo leaves
+without capacity. The core clock and reset stand over the centre macro
 column, and ``pps`` over the west strip. The sample port and the demodulator
 clock and reset stand on the west edge level with the two middle channels,
 the pass-through inputs on the west edge and its outputs on the east edge in

@@ -50,6 +50,8 @@ export FLOORPLAN_HALO ?= 5
 # logic columns west to east, and channels south to north
 export FLOORPLAN_COLUMNS ?= 45 510 380 20
 export FLOORPLAN_CHANNELS ?= 111 70 125 8
+# bus pins kept this far inside their column's edges
+export FLOORPLAN_PIN_INSET ?= 14
 # pass-through pins from the south edge up, one met3 track apart
 export FLOORPLAN_PASS_BAND ?= 110
 export DIE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl die)

@@ -8,6 +8,7 @@ proc outline_arrangement {} {
     set halo [floorplan_setting FLOORPLAN_HALO]
     lassign [floorplan_setting FLOORPLAN_COLUMNS] west_strip west_centre east_centre east_strip
     lassign [floorplan_setting FLOORPLAN_CHANNELS] south middle_south north_middle north
+    set pin_inset [floorplan_setting FLOORPLAN_PIN_INSET]
 
     set columns [lay_out $margin [list west_strip $west_strip west_macros $::sram_width \
         west_centre $west_centre centre_macros $::sram_width east_centre $east_centre \
@@ -78,9 +79,14 @@ proc outline_arrangement {} {
     # pin bands
     set pass_band [list 0 [floorplan_setting FLOORPLAN_PASS_BAND]]
     set sample_band [list [lindex [dict get $rows middle_south] 0] [lindex [dict get $rows north_middle] 1]]
+    # The bus pins end pin_inset short of each macro column: a pin at the
+    # column's very edge entered a routing cell that the macro's halo leaves
+    # without capacity (run v2: hwdata[25] at x = 1,243 um).
+    lassign [dict get $columns west_centre] bus_left bus_right
+    set bus_band [list [expr {$bus_left + $pin_inset}] [expr {$bus_right - $pin_inset}]]
     set pins [list \
         {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout hresp irq} \
-            top [dict get $columns west_centre] \
+            top $bus_band \
         {rst_core_n} top [dict get $columns centre_macros] \
         {pps} top [dict get $columns west_strip] \
         {pt_in[*]} left $pass_band \
