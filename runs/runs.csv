@@ -93,3 +93,7 @@ d2,2026-12-27,9d092b0+,tree step,,,,,,496494,as d1 beside it; legalized HPWL 342
 g1b,2026-12-27,a547069,global route,,,,195,,496494,"probe: make grt of a547069's flow (clock sinks ordered by name) on v1's placement; first global route overflow 195 (max 2 horizontal, 4 vertical) where v1 and m11, the same placement with trees built in handle order, had 0; its logs went with the machine and are not kept"
 v2,2026-12-27,c0f559d,ECO round 1 (not signed off),-1.696,,-0.646,230,0,496494,"make signoff of c0f559d (RTL mend: front-end-in-reset status) at 12 threads, flow of a547069: 68,187 cells; first global route overflow 230 (14 gcells, four regions); detailed routing 44,815 to 0; routed on sign-off's extraction setup -0.396 ns at ss, hold met, 1,234 transition pins; ECO round 1 stopped on a probe cell (PSM-0069, fixed e4f7396) and on the tie cell padding (DPL-0033, fixed 18a8464); run again at 18a8464 with ECO_ROUNDS=2: one trunk net routed 3,975 um long beside fft_bank0, setup -1.696 ns at ss, hold -0.646/-0.439/-0.231 ns at ss/tt/ff; sign-off stopped (runs/v2_make_signoff.rst)"
 p2,2026-12-27,9d092b0,global route,,,,279,,496494,"probe: the tree step and global route of release 1.0's flow (clock sinks in handle order) on v2's placement; overflow 279 in the same four regions as v2's 230, so the overflow follows v2's placement, not the sink order (runs/v2_make_signoff.rst)"
+x1,2026-12-27,1083a85+,global route,-0.224,-0.973,-0.014,343,,496494,"study from v2's synthesis at 5 threads: AHB-Lite pins 14 um inside the west-centre column and soft blockages 35 um into the centre columns over each channel mouth; 96 routing cells over capacity after the repairs (runs/x3_bus_pins_met4_reserve.rst)"
+x2,2026-12-27,1083a85+,global route (stopped),,,,431,,496494,"study as x1 with 70 um blockages over the channel mouths; first pass overflow 431; stopped (runs/x3_bus_pins_met4_reserve.rst)"
+x3,2026-12-27,1083a85+,global route,-0.221,-0.462,0.015,304,,496494,"study from v2's synthesis at 5 threads: AHB-Lite pins 14 um inside the west-centre column alone; 10 routing cells over capacity after the repairs, none under the pins (runs/x3_bus_pins_met4_reserve.rst)"
+g1,2026-12-27,1083a85+,global route,-0.289,-1.160,-0.032,0,,496494,"probe: x3's clock tree database routed globally with no reserve on met4 (10% before); no overflow at the first pass or after the repairs; kept in f9c9988 (runs/x3_bus_pins_met4_reserve.rst)"
