@@ -2007,23 +2007,27 @@ module venosa_nta_tb;
   int arm_reset_lost = 0;
   int arm_reset_done = 0;
 
-  // Write ARM with rst_demod_n placed against it, then send the case 1,500 demodulator cycles after the
-  // release. The reset falls delay_ns after the edge that completes the write (RESET_AFTER_ARM) or after the
-  // edge that takes its address phase (RESET_IN_ARM). For ARM_IN_RESET the address phase is taken at hclk edge
-  // arm_edge, counted from the last edge before the release, so that zero and below put it inside the reset.
+  // Write ARM with rst_demod_n placed against it, then send the case. The reset falls delay_ns after the edge
+  // that completes the write (RESET_AFTER_ARM) or after the edge that takes its address phase (RESET_IN_ARM).
+  // For ARM_IN_RESET the address phase is taken at hclk edge arm_edge, counted from the last edge before the
+  // release, so that zero and below put it inside the reset. The case is configured once by the caller.
   task automatic arm_near_demod_reset(input arm_reset_t place, input real delay_ns, input int arm_edge,
                                       input real length_ns, input string what);
     bit [31:0] status;
     bit        written;
     bit        waiting;
+    bit        sending;
     realtime   arm_time;
     realtime   limit;
     real       fall_ns;
     int        address_edge;
 
-    // Leave the block idle with the case configured
-    configure_case(32'h2);
-    wait_core_cycles(200 + $urandom % 100);
+    // Check that the block is idle, then wait out the arm request's 31 cycles. The random part varies the
+    // ARM's phase against clk_core and clk_demod.
+    read_register(REG_STATUS, status);
+    if ((status & (STATUS_EVENTS | STATUS_BUSY)) != 0)
+      fail($sformatf("%s: STATUS 0x%08h before arming", what, status));
+    wait_core_cycles(32 + $urandom % 100);
 
     // Write ARM and pulse the reset
     written = 1'b0;
@@ -2057,22 +2061,38 @@ module venosa_nta_tb;
         end
         waiting = !written;
         pulse_demod_reset(length_ns);
-        wait_demod_cycles(1500);
+
+        // Raise pps twice once the front end samples it again, at random spacings, so that sample 0 gets a
+        // stamp and an interval from edges seen after the reset, and their values vary from offset to offset.
+        wait_demod_cycles(10 + $urandom % 32);
+        raise_pps(1'b1);
+        wait_demod_cycles(20 + $urandom % 32);
+        raise_pps(1'b1);
       end
     join
     if (place == RESET_IN_ARM) what = {what, waiting ? " (write waiting)" : " (write already done)"};
 
-    // Send the case. BUSY that outlasts a whole sequence means the sequencer hangs.
-    drive_case(2, 2);
+    // Send the case 64 demodulator cycles after both the write and the release, as arm() does
+    wait_demod_cycles(64);
+    start_case(2, 2);
+    while (case_request || (case_active && case_position <= case_preroll) || sample0_pending)
+      @(posedge clk_demod);
+
+    // Poll STATUS while the case is sent. Stop sending once the sequence has ended with LOST, since the rest of
+    // the case cannot change the outcome. BUSY that outlasts a whole sequence after the last sample means the
+    // sequencer hangs.
     limit = $realtime + processing_ns(1);
     forever begin
       read_register(REG_STATUS, status);
-      if (!status[0]) break;
-      if ($realtime > limit)
+      sending = case_request || case_active;
+      if (!status[0] && (status[3] || !sending)) break;
+      if (sending) limit = $realtime + processing_ns(1);
+      else if ($realtime > limit)
         fail($sformatf("%s: sequencer hangs, STATUS 0x%08h (BUSY) %0.1f us after the ARM, no LOST and no result",
                        what, status, ($realtime - arm_time) / 1000.0));
       wait_bus_cycles(20);
     end
+    case_active = 1'b0;
 
     // LOST with its interrupt, or DONE with the exact results
     if ((status & 32'h0F) == STATUS_LOST) begin
@@ -2109,6 +2129,7 @@ module venosa_nta_tb;
     read_lanes();
     load_case("random_1");
     load_reference();
+    configure_case(32'h2);
 
     // PPS every 1,000 demodulator cycles
     pps_low_us = (1000.0 * demod_period - pps_high_ns) / 1000.0;
