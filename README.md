@@ -68,9 +68,6 @@ project's checks measures it:
   u20, a3; derivation in `doc/specification.rst`).
 - The clock-trunk report: 980 of 5,751 trunk segments in v1 leave met3 and
   met4 beyond pin access, most within 8 µm of a pin of their net.
-- The bench's RTL simulation time: 41.0 s in the CI run of 53abfc5 against
-  40 s (30.6 s in that of 0049f4e), since the `reset_arm` test, a capture
-  after each of its 72 resets, adds 8 to 11 s.
 - The cell count is 68,187 at synthesis in run v2 (68,197 in v1) against
   about 38,000 (full-precision complex multipliers, the peak search's power
   units and fast adders).
@@ -96,13 +93,13 @@ change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 0049f4e; the same in run v1 |
-| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 0049f4e; the same in run v1 |
+| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 069eb20; the same in run v1 |
+| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 069eb20; the same in run v1 |
 | zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v1 |
 | size | about 38,000 cells | 68,197 cells at synthesis (miss); sign-off's own limit (65,236 logic cells against 114,000) passes | sign-off `size`, run v1 |
-| bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 30.6 s of RTL simulation in CI of 0049f4e and 41.0 s in CI of 53abfc5 (miss), of which `reset_arm` took 8.2 and 11.2 s and the other ten about 27 s, so the sum sits at the limit and moves with the machine's load | sign-off `bench`, CI of 0049f4e and 53abfc5 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 0049f4e |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 0049f4e |
+| bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 17.5 s of RTL simulation, of which `reset_arm` 2.5 s | sign-off `bench`, CI of 069eb20 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 069eb20 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 069eb20 |
 | core clock setup, ss with derates | WNS at least 0 | −0.010 ns on 1 of 18,124 endpoints, `engine/twiddle1[21]` to `engine/butterfly1/multiplier` (miss); −0.159 ns before the ECO rounds; +0.077 ns in m11, the same flow after three rounds | sign-off `slack`, run v1 after ECO round 2 |
 | hold, every corner | WNS at least 0 | +0.328 ns at ss, +0.154 ns at tt, +0.117 ns at ff | sign-off `slack`, run v1 after ECO round 2 |
 | transition and capacitance | Liberty's and the grade's limits | 89 pins over 0.75 ns at ss, 2 at tt, none at ff: 66 leaf clock buffer inputs on two H-tree nets and their two drivers, two clock gate pins (worst `ref_mem0.p0_read_gate/latch/CLK` 1.304 ns at ss, 0.887 ns at tt), 15 signal pins, 4 diodes (miss); no capacitance pin; every port buffered; 967 pins at ss before the ECO rounds | sign-off `electrical`, run v1 after ECO round 2 |
@@ -125,7 +122,7 @@ change needs a reason from a report, a review or a failing test.
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
 The mutant bar holds only when sign-off proves mutants 1 and 8 equivalent
-within its time limit, as the CI run of commit 0049f4e and a local run of the
+within its time limit, as the CI runs of commits 0049f4e and 069eb20 and a local run of the
 same RTL and testbench did. Mutant 8 (bit 27 of an AND in the peak search's
 majority compressor held at 0) is new in the draw since the RTL mend. No test
 can catch mutant 1 (the lost reset of `zoom.last_pipe`): the zoom and the
