@@ -156,6 +156,7 @@ puts "eco: [eco_buffer_macro_outputs sky130_fd_sc_hd__buf_4 12] SRAM outputs buf
 # get a second driver (probe p1b: 102 to 18 transition pins at ss).
 set ::eco_rewired_nets {}
 puts "eco: [eco_clone_tree_drivers 0.7 {clk_core clk_demod hclk}] tree drivers doubled"
+puts "eco: [eco_split_slow_leaves 0.22 clk_core] core clock leaves split"
 
 # transition and capacitance, then hold, with test_mode free while its net is
 # repaired

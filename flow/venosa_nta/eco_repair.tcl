@@ -464,28 +464,82 @@ proc eco_clone_tree_drivers {slew_limit clocks} {
             continue
         }
 
-        set moved [lindex [eco_halves $loads] 1]
-
         # second driver beside the first, on the same input net
-        set name [$source getName]_half
-        set clone [odb::dbInst_create $block [$source getMaster] $name]
-        lassign [$source getLocation] x y
-        $clone setLocation $x $y
-        $clone setPlacementStatus PLACED
-        [$clone findITerm A] connect [[$source findITerm A] getNet]
-        set half_net [odb::dbNet_create $block [$net getName]_half]
-        $half_net setSigType CLOCK
-        [$clone findITerm X] connect $half_net
-        foreach iterm $moved {
-            $iterm disconnect
-            $iterm connect $half_net
-        }
-        lappend ::eco_rewired_nets $net
+        set moved [lindex [eco_halves $loads] 1]
+        set name [eco_clone_driver $net $moved [$source getLocation]]
         puts [format "eco: %s takes %d of %d loads of %s (%.3f ns at its loads)" $name [llength $moved] \
             [llength $loads] [$net getName] $slowest]
         incr cloned
     }
     return $cloned
+}
+
+# Give a clock buffer's net a second driver of the same cell at a location
+# (in database units), on the same input net, and move the loads given to it.
+proc eco_clone_driver {net moved location} {
+    set block [ord::get_db_block]
+    set source [[eco_driver $net] getInst]
+    set suffix _half
+    for {set index 1} {[$block findInst [$source getName]$suffix] ne "NULL"
+            || [$block findNet [$net getName]$suffix] ne "NULL"} {incr index} {
+        set suffix _half$index
+    }
+    set name [$source getName]$suffix
+    set clone [odb::dbInst_create $block [$source getMaster] $name]
+    $clone setLocation {*}$location
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect [[$source findITerm A] getNet]
+    set half_net [odb::dbNet_create $block [$net getName]$suffix]
+    $half_net setSigType CLOCK
+    [$clone findITerm X] connect $half_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $half_net
+    }
+    lappend ::eco_rewired_nets $net
+    return $name
+}
+
+# A leaf net of the core clock whose registers see a slow edge is split in
+# two halves along its longer side, the far half behind a second driver among
+# its registers, so that no delay cell enters the branch. Run v3's gated
+# result clocks had leaves of 25 registers over 150 ps at tt (0.25 ns at ss),
+# which the signal repairs never touch.
+proc eco_split_slow_leaves {sink_slew_limit clocks} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach clock $clocks {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_property $pin slew_max] > $sink_slew_limit} {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set split 0
+    dict for {name net} $nets {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf* [[[$driver getInst] getMaster] getName]]} {
+            puts "eco: leaf $name has no clock buffer driver, left as it is"
+            continue
+        }
+        set loads {}
+        foreach iterm [eco_loads $net] {
+            if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 4} {
+            continue
+        }
+        set moved [lindex [eco_halves $loads] 1]
+        lassign [eco_centroid $moved] x y
+        set clone [eco_clone_driver $net $moved [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]]
+        puts [format "eco: %s takes %d of %d registers of leaf %s at %.0f %.0f um" $clone [llength $moved] \
+            [llength $loads] $name $x $y]
+        incr split
+    }
+    return $split
 }
 
 # Clock tree cells whose output net lost every load are taken out with it
