@@ -9,7 +9,7 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![The block after detailed routing and two ECO rounds, release run v1 (commit b29232b): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v1_design.png)
+![The block after detailed routing and three ECO rounds, run v3 (commit f9c9988): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v3_design.png)
 
 ## Status
 
@@ -21,56 +21,61 @@ is armed while the front end is in reset, or in progress when it falls, ends
 with `LOST` (specification, Capture). The testbench's `reset_arm` test sweeps
 the reset across the ARM handshake and fails on the earlier RTL.
 
-The present RTL has no routed database that went through sign-off. Its run,
-v2 (`make signoff` of c0f559d, `runs/v2_make_signoff.rst`), routed without a
-detailed-routing violation after a global route that overflowed by 230, and
-its first ECO round stopped twice on faults of the ECO script (a probe cell
-in the repair, the tie cells' padding), both mended since. The round that
-then ran routed one clock trunk net (`clknet_4_9_0_clk_core_root`) 3,975 µm
-long for pins 250 µm apart, through the congested engine column, which left
-setup −1.696 ns at ss and hold misses at every corner. It was not signed off.
+The figures below come from run v3, `make signoff` on a fresh clone of
+commit f9c9988 (`runs/v3_make_signoff.rst`), unless another run is named.
+Its first global route left three routing cells one track over (two at the
+south-west corner of `ref_mem0`, one beside the pass-through's east pins),
+detailed routing ended without a violation, and three ECO rounds on
+sign-off's extraction brought setup at ss from −0.599 to −0.024 ns with hold
+met at every corner. Its `signoff run` gave SIGNOFF FAIL with 24 checks
+passed: the clock check failed at tt (335 clock pins over 150 ps, all on
+leaves of the gated result clocks), and setup (3 endpoints), transition
+(33 pins at ss, 1 at tt) and the die area are open. LVS, DRC, antennas, IR
+drop, power, routing, equivalence, gate-level simulation, crossings, bench,
+coverage and mutants passed, and so did the hand-off views' comparison with
+the block, the scan shift, the core clock skew and the four-state reset
+check. The clock-trunk report and the floorplan check's utilization fail
+and are listed. Run v3 has no miss that release 1.0's run v1 did not have
+except the clock transition at tt, and its setup miss is 0.014 ns larger.
 
-Release 1.0 is the commit tagged `v1.0`, with the earlier RTL. Its figures,
-which the table below gives, come from run v1, `make signoff` on a fresh
-clone of commit b29232b (`runs/v1_release.rst`). v1 routed without
-global-route overflow, and its `signoff run` gave SIGNOFF FAIL with 25 checks
-passed: setup 0.010 ns short at ss on one endpoint, with the electrical
-check (89 pins over the 0.75 ns transition limit at ss, 2 at tt) and the die
-area listed in `signoff/pending`. LVS, DRC, antennas, IR drop, power, clocks,
-equivalence, gate-level simulation, crossings, bench, coverage and mutants
-passed, and so did the hand-off views' comparison with the block, the scan
-shift, the core clock skew and the four-state reset check. The clock-trunk
-report and the floorplan check's utilization fail and are listed.
+The ECO round that splits the slow core clock leaves (commit 71b4b75) made
+things worse when run on v3's third round (probe p4): the core clock balance
+that follows in the same round read the new halves on the placement
+estimate and put 0.94 ns of delay cells before the result branch, which
+missed hold by 0.749 ns at ss once extracted.
+
+Release 1.0 is the commit tagged `v1.0`, with the earlier RTL, and run v1
+(`runs/v1_release.rst`) is its layout: SIGNOFF FAIL with 25 checks passed,
+setup 0.010 ns short at ss on one endpoint, 89 transition pins at ss and 2
+at tt, and the die area listed.
 
 Open, each with its cause in `signoff/pending` where sign-off or one of the
 project's checks measures it:
 
-- A routed and signed-off database of the present RTL (run v2 above).
-- Global-route overflow in run v2 (230, 14 gcells each one or two tracks
-  over, in four regions: beside `fft_bank0` in the engine column, beside
-  `ref_mem0` in the west column, under the AHB-Lite pins and at the
-  pass-through's east pins). Runs v1 and m11 had none. Release 1.0's tree
-  step on v2's placement overflowed by 279 in the same regions (probe p2),
-  and the present tree step on v1's placement by 195 (probe g1b), so these
-  regions stand at capacity and small changes of placement or tree move them
-  over it. The ECO's long trunk route in v2 lies in the first of them.
-- Setup at ss in v1: −0.010 ns on one endpoint, after the router's assertion
-  stopped its third ECO round. Run m11 met setup after three rounds
-  (+0.077 ns).
-- Transition in v1: 66 leaf clock buffer inputs on two H-tree nets whose
-  drivers carry 40 and 26 leaf buffers, and those two drivers, two clock gate
-  pins at the ends of their hoist buffers' wires, 15 signal pins and 4
-  antenna diodes.
+- Clock transition at tt in v3: 196.45 ps at
+  `sequencer/result[0].amplitude[14]`, 335 of 8,087 clock pins over 150 ps
+  on the leaves `clknet_3_2__leaf` and `clknet_3_7__leaf` of each
+  `sequencer/result[k].result_clk` (up to 25 registers spread over one
+  `clkbuf_16`) and one leaf of `engine/datapath_clk`. No ECO repair reaches
+  a core clock leaf yet (probe p4 above).
+- Setup at ss in v3: −0.024 ns on 3 endpoints (`zoom/lane[0].lane`'s
+  multiplier to its imaginary sum) after the third and last ECO round.
+- Transition in v3: 33 pins at ss (worst the input of a repeater that the
+  first ECO round put on `bank_p0_write_data[60]`, 1.308 ns) and 1 at tt
+  (0.7519 ns).
+- Global-route overflow: three routing cells one track over in v3 (none in
+  probe g1, the same placement with another tree; the tree step is not
+  repeatable, runs d1 and d2). Detailed routing cleared them.
 - The outline: 4,739,384 µm² at 24.4% starting utilization against
   3,810,000 µm² at 45%. Three arrangements at the locked outline failed
   placement or overflowed global routing by about 110,000, and 24.4% is the
   smallest outline that global routing clears (runs f1 to f3, f1o, u30, u25,
   u20, a3; derivation in `doc/specification.rst`).
-- The clock-trunk report: 980 of 5,751 trunk segments in v1 leave met3 and
+- The clock-trunk report: 1,540 of 8,038 trunk segments in v3 leave met3 and
   met4 beyond pin access, most within 8 µm of a pin of their net.
-- The cell count is 68,187 at synthesis in run v2 (68,197 in v1) against
-  about 38,000 (full-precision complex multipliers, the peak search's power
-  units and fast adders).
+- The cell count is 68,178 at synthesis in run v3 against about 38,000
+  (full-precision complex multipliers, the peak search's power units and
+  fast adders).
 
 Since release 1.0 the project's own checks fail on every item but a listed
 one: the floorplan check, the trunk report and the skew check give each
@@ -78,9 +83,9 @@ failing item its own key, a failing check passes on only while
 `signoff/pending` lists every key it failed on, and a skew over 0.6 ns fails
 whatever is listed. The timing-model comparison fails unless each view
 matches the block as signed off, and the pending rows of sign-off name the
-items that missed in v1. The flow orders the clock sinks by name, so that the
-clock gate hoist and the balance take the same steps in every run (runs d1
-and d2), and each ECO round gives a second driver to a tree net whose buffer
+items that missed in v3. The flow orders the clock sinks by name, keeps the
+AHB-Lite pins 14 µm inside their column and routes met4 globally without a
+reserve. Each ECO round gives a second driver to a tree net whose buffer
 loads see more than 0.7 ns, removes a clock cell whose output net has lost
 its loads, keeps the platform's dont-use cells out and pads the tie cells
 before it legalizes.
@@ -93,31 +98,31 @@ change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 069eb20; the same in run v1 |
-| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 069eb20; the same in run v1 |
-| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v1 |
-| size | about 38,000 cells | 68,197 cells at synthesis (miss); sign-off's own limit (65,236 logic cells against 114,000) passes | sign-off `size`, run v1 |
+| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 069eb20; the same in run v3 |
+| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 069eb20; the same in run v3 |
+| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v3 |
+| size | about 38,000 cells | 68,178 cells at synthesis (miss); sign-off's own limit (65,223 logic cells against 114,000) passes | sign-off `size`, run v3 |
 | bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 17.5 s of RTL simulation, of which `reset_arm` 2.5 s | sign-off `bench`, CI of 069eb20 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 069eb20 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 069eb20 |
-| core clock setup, ss with derates | WNS at least 0 | −0.010 ns on 1 of 18,124 endpoints, `engine/twiddle1[21]` to `engine/butterfly1/multiplier` (miss); −0.159 ns before the ECO rounds; +0.077 ns in m11, the same flow after three rounds | sign-off `slack`, run v1 after ECO round 2 |
-| hold, every corner | WNS at least 0 | +0.328 ns at ss, +0.154 ns at tt, +0.117 ns at ff | sign-off `slack`, run v1 after ECO round 2 |
-| transition and capacitance | Liberty's and the grade's limits | 89 pins over 0.75 ns at ss, 2 at tt, none at ff: 66 leaf clock buffer inputs on two H-tree nets and their two drivers, two clock gate pins (worst `ref_mem0.p0_read_gate/latch/CLK` 1.304 ns at ss, 0.887 ns at tt), 15 signal pins, 4 diodes (miss); no capacitance pin; every port buffered; 967 pins at ss before the ECO rounds | sign-off `electrical`, run v1 after ECO round 2 |
-| clock transition | 150 ps at tt | 145.41 ps at `passthrough/data_out[12]`, 0 of 8,083 clock pins over | sign-off `clocks`, run v1 |
-| port register skew | 0.5 ns | 0.105 ns on `clk_demod` (314 port registers), 0.192 ns on `clk_core`, 0.142 ns on `hclk`, at ss | sign-off `clocks`, run v1 |
-| global-route overflow | 0 | 0; 230 in run v2 (miss) | flow log, runs v1 and v2 |
-| detailed routing | no violation | none (43,932 after the first iteration, 0 after the seventeenth and after the antenna round) | sign-off `routing` and `drc`, run v1 |
-| antennas | none | none | sign-off `antenna`, run v1 |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v1 |
-| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v1 |
-| power | no limit | 156.86 mW at the workload's activity (SRAMs 93.85 mW, clock network 21.88 mW) | sign-off `power`, run v1 |
-| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run v1; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
-| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v1 |
-| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v1 |
-| core clock skew | 0.6 ns | 0.507 ns at ss, 0.181 ns at ff | `make clock-checks`, run v1 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 980 of 5,751 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); every trunk net has the rule | `make clock-checks`, run v1 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v1 |
-| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself | `make model-compare`, run v1 |
+| core clock setup, ss with derates | WNS at least 0 | −0.024 ns on 3 of 18,122 endpoints, `zoom/lane[0].lane/multiplier/product_imag[0]` to `zoom/lane[0].lane/sum_imag[43]` (miss); −0.599 ns before the ECO rounds; −0.010 ns in run v1 | sign-off `slack`, run v3 after ECO round 3 |
+| hold, every corner | WNS at least 0 | +0.342 ns at ss, +0.168 ns at tt, +0.116 ns at ff | sign-off `slack`, run v3 after ECO round 3 |
+| transition and capacitance | Liberty's and the grade's limits | 33 pins over 0.75 ns at ss, 1 at tt, none at ff (worst `slew_repeater13346/A` 1.308 ns at ss, `wire10548/A` 0.7519 ns at tt) (miss); no capacitance pin; every port buffered; 1,288 pins at ss before the ECO rounds | sign-off `electrical`, run v3 after ECO round 3 |
+| clock transition | 150 ps at tt | 196.45 ps at `sequencer/result[0].amplitude[14]`, 335 of 8,087 clock pins over, all on gated result and datapath clock leaves (miss); 145.41 ps in run v1 | sign-off `clocks`, run v3 |
+| port register skew | 0.5 ns | 0.197 ns on `clk_demod` (314 port registers), 0.086 ns on `clk_core`, 0.141 ns on `hclk` (limit 0.6 ns), at ss | sign-off `clocks`, run v3 |
+| global-route overflow | 0 | 3 routing cells one track over at the first global route (miss), none after detailed routing; 0 in probe g1 on the same placement | flow log, run v3 |
+| detailed routing | no violation | none (44,086 after the first iteration, 0 after the fifteenth and after the antenna rounds) | sign-off `routing` and `drc`, run v3 |
+| antennas | none | none | sign-off `antenna`, run v3 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v3 |
+| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v3 |
+| power | no limit | 157.52 mW at the workload's activity (SRAMs 93.85 mW, clock network 22.26 mW) | sign-off `power`, run v3 |
+| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run v3; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
+| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v3 |
+| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v3 |
+| core clock skew | 0.6 ns | 0.338 ns at ss, 0.170 ns at ff | `make clock-checks`, run v3 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 1,540 of 8,038 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); every trunk net has the rule | `make clock-checks`, run v3 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v3 |
+| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself; an underated view fails | `make model-compare` and `model-compare-bad`, run v3 |
 | reset crossings into `hclk` and `clk_core` | none unsynchronized | pass; the bypassed top fails both | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
@@ -227,5 +232,16 @@ first `make signoff` with all of these fixes: it met setup and hold after
 three ECO rounds and left 102 transition pins at ss
 (`runs/m11_make_signoff.rst`). Run v1, the release run, is the second.
 
-Runs r21 to r38, m1 to m11, v1 and the attempts since use the RTL of commit
-463246e. Every run has a row in `runs/runs.csv`.
+After the RTL mend, run v2 (`make signoff` of c0f559d,
+`runs/v2_make_signoff.rst`) overflowed its first global route by 230 in 14
+routing cells, and its first ECO round routed a core clock trunk net
+3,975 µm long through the congested engine column (setup −1.696 ns at ss,
+hold missed at every corner), so it was not signed off. The AHB-Lite pins
+moved 14 µm inside their column and met4 lost its global-route reserve
+(studies x1 to x3 and probe g1, `runs/x3_bus_pins_met4_reserve.rst`), and
+run v3 followed.
+
+Runs r21 to r38, m1 to m11, v1 and the probes up to g1b use the RTL of
+commit 463246e, and runs v2 and v3 and the probes and studies from p2 on
+that of c0f559d.
+Every run has a row in `runs/runs.csv`.
