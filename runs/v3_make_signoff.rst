@@ -106,9 +106,23 @@ passed. The project's checks in the same ``make signoff``:
 - ``make floorplan-check``: only utilization fails (24.4%, listed);
   ``make listed-miss-bad``: every bad case failed.
 
-Next
-----
+Probe p4: the slow leaves split
+-------------------------------
 
 Commit 71b4b75 splits a core clock leaf whose registers see more than
 0.22 ns at ss, the far half behind a second ``clkbuf_16`` at its registers'
-centroid on the same input net.
+centroid on the same input net. Run as a fourth round on eco3 with eco3's
+extraction (``make eco RUN=eco4 ECO_FROM=eco3``), it split 15 leaves and met
+setup and hold on its own estimate (+0.065 ns at ss, +0.100 ns of hold at
+ff). On its extraction::
+
+   eco check: slow setup -0.237 ns 4 failing, hold -0.749 ns 38 failing, 54 transition, 0 capacitance
+   eco check: typical setup 4.771 ns 0 failing, hold -0.493 ns 74 failing, 18 transition, 0 capacitance
+   eco check: fast setup 5.157 ns 0 failing, hold -0.252 ns 29 failing, 15 transition, 0 capacitance
+
+The worst hold path runs from ``zoom/amplitude[9]`` to
+``sequencer/result[5].amplitude[9]``, whose clock passes a
+``clkdlybuf4s50_1`` of 0.900 ns that the round's core clock balance added
+("round 2, 2 delay cells, expected delays 0.938 and 0.252 ns"). The balance
+read the new halves on their placement estimate, early, and padded their
+branch, which came out late once routed. Its sign-off run was stopped.
