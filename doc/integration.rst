@@ -8,24 +8,18 @@ eight scan chains. The ports, registers and bus behaviour are described in
 *Venosa-NTA interface*, and the function, clocks and floorplan in
 *Venosa-NTA specification*.
 
-Every figure in these notes that comes from a layout is from run v1, the
-release run, unless another run is named. Run v1 is ``make signoff`` of commit
-b29232b on a fresh clone. Its third ECO round stopped on an assertion in the
-detailed router, so its final database is that of the second ECO round, and
-its figures are those of that database or of the hand-off views that
-``make views`` wrote from it within the same ``make signoff``. Run v1 has the
-present outline of 3,014.3 × 1,572.3 µm (aspect ratio 1.92, 24.4% starting
-utilization), and its pins stand where the present flow places them.
+Every figure in these notes that comes from a layout is from run v3 unless
+another run is named. Run v3 is ``make signoff`` of commit f9c9988 on a fresh
+clone, with the present RTL, outline and pin places. Its final database is
+that of its third ECO round, and its figures are those of that database or
+of the hand-off views that ``make views`` wrote from it within the same
+``make signoff``. The outline is 3,014.3 × 1,572.3 µm (aspect ratio 1.92,
+24.4% starting utilization).
 
-Sign-off of run v1 did not pass. One register-to-register path in the
-``clk_core`` domain misses setup by 0.010 ns at ss, 89 pins are over the
-0.75 ns transition limit at ss and 2 at tt, and the die area is over its goal.
-
-Run v1 has the RTL of release 1.0. The present RTL adds the
-front-end-in-reset status (four flip-flops in ``clk_core`` and the logic that
-ends a capture with ``LOST``), and no layout of it has been signed off yet.
-Its views will differ from run v1's by those cells and by an arc from
-``rst_demod_n`` to ``clk_core``.
+Sign-off of run v3 did not pass. Three register-to-register paths in the
+``clk_core`` domain miss setup by up to 0.024 ns at ss, 33 pins are over the
+0.75 ns transition limit at ss and 1 at tt, 335 core clock pins are over the
+150 ps clock transition limit at tt, and the die area is over its goal.
 
 Outline and pins
 ----------------
@@ -51,7 +45,7 @@ views gives the exact place of every pin.
      - met2
      - ``pps``
    * - north
-     - x = 733.1 to 1,243.1
+     - x = 747.1 to 1,229.1
      - met2
      - ``hresetn``, ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``,
        ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
@@ -82,7 +76,7 @@ The three clock pins stand at fixed places, each with no other pin within
 3 µm: ``hclk`` at x = 988.31 µm and ``clk_core`` at x = 1,584.47 µm on the
 north edge (met2), and ``clk_demod`` at y = 838.1 µm on the west edge
 (met3). The 140 pass-through pins on each side stand one met3 track apart
-and take about 95 µm of their band (y = 15.3 to 109.82 µm in run v1). Place
+and take about 95 µm of their band (y = 15.3 to 109.82 µm). Place
 the demodulator's ``pt_in`` drivers and the capture-buffer controller's
 ``pt_out`` receivers level with these bands.
 
@@ -120,7 +114,7 @@ continue them. The IR drop below assumes that every strap is held at the
 supply, and a strap left unconnected puts its current on its neighbours.
 
 The chip allows 3% static IR drop per rail. Sign-off's static analysis of
-run v1, at a block power of 156.86 mW, found a worst drop inside the block of
+run v3, at a block power of 157.52 mW, found a worst drop inside the block of
 0.943 mV (0.05%) on ``VDD`` and 0.905 mV (0.05%) on ``VSS``, which takes about
 1.7% of the chip's budget on each rail. The rest is yours for the chip grid
 and package. These figures are estimates, because the power of each SRAM is
@@ -177,7 +171,7 @@ arrival takes the early derate and the latest the late one, so the spread is
 wider than the block's skew. The ``clk_core`` figures are estimates, because
 the SRAM clock pins load that tree with their typical-view capacitance.
 
-.. list-table:: Insertion delay of run v1 with the grade's derates, earliest to latest (ns)
+.. list-table:: Insertion delay of run v3 with the grade's derates, earliest to latest (ns)
    :header-rows: 1
 
    * - Clock
@@ -185,17 +179,17 @@ the SRAM clock pins load that tree with their typical-view capacitance.
      - tt
      - ff
    * - ``clk_core``
-     - 4.795 to 6.085
-     - 2.657 to 3.421
-     - 1.754 to 2.204
+     - 5.254 to 6.622
+     - 2.909 to 3.684
+     - 1.909 to 2.368
    * - ``clk_demod``
-     - 3.122 to 3.911
-     - 1.757 to 2.211
-     - 1.167 to 1.418
+     - 3.982 to 5.019
+     - 2.230 to 2.825
+     - 1.466 to 1.804
    * - ``hclk``
-     - 0.772 to 1.204
-     - 0.440 to 0.687
-     - 0.301 to 0.453
+     - 0.763 to 1.198
+     - 0.435 to 0.683
+     - 0.298 to 0.450
 
 Port budgets
 ------------
@@ -339,17 +333,12 @@ nearest its ``scan_out`` pin, so their lengths come from the layout.
      - Clock
      - Input
      - Output
-     - Length in run v1 (flip-flops)
-   * - 0 to 4
+     - Length in run v3 (flip-flops)
+   * - 0 to 5
      - ``clk_core``
-     - ``scan_in[0]`` to ``scan_in[4]``
-     - ``scan_out[0]`` to ``scan_out[4]``
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
      - 1,203 each
-   * - 5
-     - ``clk_core``
-     - ``scan_in[5]``
-     - ``scan_out[5]``
-     - 1,199
    * - 6
      - ``clk_demod``
      - ``scan_in[6]``
@@ -415,8 +404,7 @@ Hand-off views
 (``build/views`` unless you give another folder). It needs sign-off's
 extraction of that run at every corner (``build/signoff/<run>/parasitics``)
 and stops without it. ``MANIFEST`` lists every file with its size, corner and
-source, and ``logs/`` holds the log of every session. The views of run v1
-have the present outline and pin places.
+source, and ``logs/`` holds the log of every session.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +471,8 @@ derate, set the derate of the block's cell back to 1.0, for example::
     set_timing_derate -cell_delay -late 1.0 [get_lib_cells venosa_nta_slow/venosa_nta]
 
 A second derate reaches the clock-to-output arcs but not the setup and hold
-checks or the insertion delays. On ``pt_out[0]`` at ss it adds 0.85 ns in
-run v1.
+checks or the insertion delays. On ``pt_out[0]`` at ss it added 0.85 ns in
+run v1, the release run.
 
 ``VDD`` and ``VSS`` are supply pins of the views (``pg_pin``). Every input
 has a transition limit of 0.75 ns, and every clock pin 0.5 ns. A comment at
@@ -518,31 +506,29 @@ and no met5 fill. The views' own check found every fill shape at or above its
 layer's minimum area and at least the layer's minimum spacing from other
 metal and other fill, and no met5 shape outside the supply straps.
 
-.. list-table:: Metal density of run v1's GDS
+.. list-table:: Metal density of run v3's GDS
    :header-rows: 1
 
    * - Layer
      - Before fill
      - After fill
    * - met1
+     - 24.6%
      - 24.7%
-     - 24.8%
    * - met2
-     - 15.9%
-     - 18.3%
+     - 16.0%
+     - 18.4%
    * - met3
-     - 9.2%
-     - 11.5%
+     - 9.5%
+     - 11.6%
    * - met4
-     - 9.6%
-     - 15.2%
+     - 10.6%
+     - 15.7%
 
-The clock-trunk report of run v1 is not clean. 979 of its 5,751 trunk
-segments, on 178 of its 350 trunk nets, run on met1 or met2 beyond pin
-access instead of on met3 and met4 at double width. The report also fails
-the net of one core clock leaf buffer (``clkbuf_leaf_108_clk_core_root``),
-which drives no load and so has no wire. The report's first line counts that
-net as one more segment and gives 980 of 5,752 on 179 nets.
+The clock-trunk report of run v3 is not clean. 1,540 of its 8,038 trunk
+segments, on its 539 trunk nets, run on met1 or met2 beyond pin access
+instead of on met3 and met4 at double width. Every trunk net has the
+double-width rule.
 
 Known limits
 ~~~~~~~~~~~~
@@ -552,7 +538,7 @@ Take the following into account when you time the chip with the views.
 - Setup and hold are measured from an ideal edge at the port (no driving
   cell, no transition) and leave out clock uncertainty. A slower edge raises
   the setup requirement and lowers the hold requirement. Timed on run v1's
-  final database with sign-off's extraction, in sessions like those of the
+  (the release run's) final database with sign-off's extraction, in sessions like those of the
   model comparison, a 0.15 ns transition at the inputs that the comparison
   times raised the setup requirement by 0.071 to 0.079 ns and lowered the hold
   requirement by 0.060 to 0.066 ns at ss (0.026 to 0.065 ns and 0.023 to
@@ -560,8 +546,8 @@ Take the following into account when you time the chip with the views.
   block flat with your drivers.
 - The clock-to-output arcs carry the latest arrival only. The earliest is
   listed in the view's header, and a chip hold check on the arcs is
-  optimistic by the difference between the two. In run v1 that is up to
-  1.54 ns on ``pt_out`` (``pt_out[12]``) and 1.53 ns on ``scan_out``
+  optimistic by the difference between the two. In run v1, the release
+  run, that is up to 1.54 ns on ``pt_out`` (``pt_out[12]``) and 1.53 ns on ``scan_out``
   (``scan_out[2]``) at ss, 0.84 and 0.84 ns at tt, and 0.35 and 0.39 ns at
   ff. Check hold at the receivers against the header's earliest figures.
 - The clock-to-output tables are timed at each of their loads with the
@@ -608,14 +594,14 @@ model-compare-bad`` runs it on two copies of the typical view, which it must
 fail on: one with a setup arc shifted and a hold arc removed, and one with the
 grade's derates taken out of every compared arc.
 
-The views of run v1 were compared with ``make model-compare RUN=main
+The views of run v3 were compared with ``make model-compare RUN=main
 COMPARE_SIGNOFF=build/signoff/full`` within its ``make signoff``, on the
-database of the second ECO round. They match the block as signed off to
+database of the third ECO round. They match the block as signed off to
 0.1 ps rms at ss and 0.0 ps rms at tt and ff, so neither derates nor
 extraction are missing from them. The table below gives the largest
 differences in the comparison table that this command wrote beside the views.
 
-.. list-table:: Largest difference of run v1's views, model less block as signed off (ns)
+.. list-table:: Largest difference of run v3's views, model less block as signed off (ns)
    :header-rows: 1
 
    * - Quantity
@@ -631,13 +617,13 @@ differences in the comparison table that this command wrote beside the views.
      - 0.000
      - 0.000
    * - clock to output, latest
-     - −0.001 (``pt_out[139]``)
+     - −0.001 (``pt_out[0]``)
      - 0.000
      - 0.000
    * - clock to output, earliest
-     - +1.117 (``pt_out[139]``)
-     - +0.610 (``pt_out[139]``)
-     - +0.269 (``pt_out[139]``)
+     - +1.302 (``pt_out[139]``)
+     - +0.716 (``pt_out[139]``)
+     - +0.325 (``pt_out[139]``)
    * - insertion delay, earliest and latest
      - 0.000
      - 0.000
@@ -648,7 +634,8 @@ clock-to-output agree to within 1 ps. The earliest clock-to-output differs by
 the single table, as the known limits above describe, so ``make
 model-compare`` passes with 30 of its 180 figures flagged for that reason
 alone. ``make model-compare-bad`` on the same views fails on the shifted
-setup arc and the missing hold arc, as it must.
+setup arc and the missing hold arc, and on the view without the grade's
+derates, as it must.
 
 Software
 --------
