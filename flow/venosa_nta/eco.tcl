@@ -156,7 +156,8 @@ puts "eco: [eco_buffer_macro_outputs sky130_fd_sc_hd__buf_4 12] SRAM outputs buf
 # get a second driver (probe p1b: 102 to 18 transition pins at ss).
 set ::eco_rewired_nets {}
 puts "eco: [eco_clone_tree_drivers 0.7 {clk_core clk_demod hclk}] tree drivers doubled"
-puts "eco: [eco_split_slow_leaves 0.22 clk_core] core clock leaves split"
+set split_leaves [eco_split_slow_leaves 0.22 clk_core]
+puts "eco: $split_leaves core clock leaves split"
 
 # transition and capacitance, then hold, with test_mode free while its net is
 # repaired
@@ -181,7 +182,15 @@ proc refresh_timing {} {
     sta::find_timing_cmd 0
 }
 # The demodulator clock is balanced the same way, for its port registers.
+# The new halves of split leaves carry the placement estimate until they are
+# routed, which read them early, and a balance on that estimate put 0.94 ns of
+# delay cells before their branch (probe p4: hold -0.749 ns at ss once
+# extracted). The core clock is not balanced in a round that splits leaves.
 foreach clock {clk_demod clk_core} {
+    if {$clock eq "clk_core" && $split_leaves > 0} {
+        puts "eco: clk_core not balanced, $split_leaves leaves split in this round"
+        continue
+    }
     set ::balance_clock $clock
     set arrivals {}
     foreach pin [balance_sinks] {
