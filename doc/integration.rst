@@ -248,10 +248,11 @@ outside needs before the next edge. Inputs are timed as driven by
 through a synchronizer, so it has no budget against a clock, and only the
 wire inside the block to the first stage is bounded, to one core period
 (12.52 ns), without a hold check. The Liberty views still carry setup arcs
-from them (``pps`` and ``rst_demod_n`` to ``clk_demod``, ``rst_core_n`` to
-``clk_core`` and to ``hclk``), so declare these inputs asynchronous in the
-chip's constraints as well. ``test_mode`` and ``scan_en``
-are static in functional mode and are held low there.
+from them (``pps`` and ``rst_demod_n`` to ``clk_demod``, ``rst_demod_n``
+also to ``clk_core``, whose front-end-in-reset synchronizer it clears, and
+``rst_core_n`` to ``clk_core`` and to ``hclk``), so declare these inputs
+asynchronous in the chip's constraints as well. ``test_mode`` and
+``scan_en`` are static in functional mode and are held low there.
 
 The pass-through passes ``pt_in`` to ``pt_out`` through exactly two
 ``clk_demod`` register stages, one beside the west edge and one beside the
