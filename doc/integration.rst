@@ -10,16 +10,16 @@ eight scan chains. The ports, registers and bus behaviour are described in
 
 Every figure in these notes that comes from a layout is from run v3 unless
 another run is named. Run v3 is ``make signoff`` of commit f9c9988 on a fresh
-clone, with the present RTL, outline and pin places. Its final database is
-that of its third ECO round, and its figures are those of that database or
-of the hand-off views that ``make views`` wrote from it within the same
-``make signoff``. The outline is 3,014.3 × 1,572.3 µm (aspect ratio 1.92,
-24.4% starting utilization).
+clone, with the present RTL, outline and pin places, followed by two more ECO
+rounds by the scripts of commit 829ebca on the same clone. Its final
+database is that of the fifth ECO round (eco6), and its figures are those of
+that database or of the hand-off views that ``make views`` wrote from it.
+The outline is 3,014.3 × 1,572.3 µm (aspect ratio 1.92, 24.4% starting
+utilization).
 
-Sign-off of run v3 did not pass. Three register-to-register paths in the
-``clk_core`` domain miss setup by up to 0.024 ns at ss, 33 pins are over the
-0.75 ns transition limit at ss and 1 at tt, 335 core clock pins are over the
-150 ps clock transition limit at tt, and the die area is over its goal.
+Sign-off of run v3 did not pass. Two register-to-register paths in the
+``clk_core`` domain miss setup by up to 0.048 ns at ss, 33 pins are over the
+0.75 ns transition limit at ss and 1 at tt, and the die area is over its goal.
 
 Outline and pins
 ----------------
@@ -114,7 +114,7 @@ continue them. The IR drop below assumes that every strap is held at the
 supply, and a strap left unconnected puts its current on its neighbours.
 
 The chip allows 3% static IR drop per rail. Sign-off's static analysis of
-run v3, at a block power of 157.52 mW, found a worst drop inside the block of
+run v3, at a block power of 157.53 mW, found a worst drop inside the block of
 0.943 mV (0.05%) on ``VDD`` and 0.905 mV (0.05%) on ``VSS``, which takes about
 1.7% of the chip's budget on each rail. The rest is yours for the chip grid
 and package. These figures are estimates, because the power of each SRAM is
@@ -179,13 +179,13 @@ the SRAM clock pins load that tree with their typical-view capacitance.
      - tt
      - ff
    * - ``clk_core``
-     - 5.254 to 6.622
-     - 2.909 to 3.684
-     - 1.909 to 2.368
+     - 5.192 to 6.663
+     - 2.887 to 3.685
+     - 1.905 to 2.368
    * - ``clk_demod``
-     - 3.982 to 5.019
-     - 2.230 to 2.825
-     - 1.466 to 1.804
+     - 3.981 to 5.024
+     - 2.232 to 2.830
+     - 1.467 to 1.807
    * - ``hclk``
      - 0.763 to 1.198
      - 0.435 to 0.683
@@ -526,7 +526,7 @@ metal and other fill, and no met5 shape outside the supply straps.
      - 10.6%
      - 15.7%
 
-The clock-trunk report of run v3 is not clean. 1,540 of its 8,038 trunk
+The clock-trunk report of run v3 is not clean. 1,743 of its 8,601 trunk
 segments, on its 539 trunk nets, run on met1 or met2 beyond pin access
 instead of on met3 and met4 at double width. Every trunk net has the
 double-width rule.
@@ -596,8 +596,8 @@ fail on: one with a setup arc shifted and a hold arc removed, and one with the
 grade's derates taken out of every compared arc.
 
 The views of run v3 were compared with ``make model-compare RUN=main
-COMPARE_SIGNOFF=build/signoff/full`` within its ``make signoff``, on the
-database of the third ECO round. They match the block as signed off to
+COMPARE_SIGNOFF=build/signoff/full6`` after sign-off of the fifth ECO
+round's database. They match the block as signed off to
 0.1 ps rms at ss and 0.0 ps rms at tt and ff, so neither derates nor
 extraction are missing from them. The table below gives the largest
 differences in the comparison table that this command wrote beside the views.
@@ -623,7 +623,7 @@ differences in the comparison table that this command wrote beside the views.
      - 0.000
    * - clock to output, earliest
      - +1.302 (``pt_out[139]``)
-     - +0.716 (``pt_out[139]``)
+     - +0.717 (``pt_out[139]``)
      - +0.325 (``pt_out[139]``)
    * - insertion delay, earliest and latest
      - 0.000

@@ -100,3 +100,5 @@ g1,2026-12-27,1083a85+,global route,-0.289,-1.160,-0.032,0,,496494,"probe: x3's 
 v3,2026-12-27,f9c9988,signed off after ECO round 3 (clock check failed),-0.024,-0.049,0.116,173,0,496494,"make signoff of f9c9988 (bus pins 14 um inside their column, no met4 reserve) at 12 threads (15:14 to 18:10); placement equal to x3's, tree step different; first global route 3 routing cells one track over (ref_mem0's south-west corner, pass-through east pins); detailed routing 44,086 to 0 in 38 min; ECO rounds setup -0.599/-0.589/-0.217/-0.024 ns at ss, hold -0.030/-0.305/met/met; SIGNOFF FAIL with 24 passed: clocks failed (196.45 ps at tt, 335 clock pins over 150 ps on gated result leaves), slack (-0.024 ns, 3 endpoints), electrical (33 pins at ss, 1 at tt) and die area open; model-compare PASS; scan shift PASS; skew 0.338/0.170 ns; trunk report 1,540 of 8,038 (runs/v3_make_signoff.rst)"
 p3,2026-12-27,f9c9988+,ECO round,-0.842,,-0.562,,,496494,"probe: v3's first ECO round again at 3 threads without doubling the core clock's tree drivers; on its sign-off extraction setup -0.842 ns at ss, hold -0.562/-0.283/-0.130 ns at ss/tt/ff, 405 transition pins, worse than eco1 (runs/v3_make_signoff.rst)"
 p4,2026-12-27,71b4b75,ECO round,-0.237,,-0.749,,,496494,"probe: a fourth ECO round on v3's eco3 with the core clock leaves over 0.22 ns at ss split (15 leaves); the balance that followed in the round put 0.94 ns of delay cells before the sequencer result branch on the new halves' placement estimate; on its sign-off extraction setup -0.237 ns at ss, hold -0.749/-0.493/-0.252 ns at ss/tt/ff; its sign-off run was stopped (runs/v3_make_signoff.rst)"
+v3r4,2026-12-27,829ebca,ECO round 4 (by hand),-0.132,-0.259,0.118,,0,496494,"run v3's fourth ECO round on eco3 by the ECO scripts of 829ebca (the leaf split without the core clock balance), 15 core clock leaves split; SIGNOFF FAIL with 24 passed: clocks failed (188.28 ps at tt, 12 clock pins over 150 ps), slack (-0.132 ns, 2 endpoints), electrical (30 pins at ss, 1 at tt) and die area open (runs/v3_make_signoff.rst)"
+v3r5,2026-12-27,829ebca,ECO round 5 (by hand),-0.048,-0.093,0.118,,0,496494,"run v3's fifth ECO round on eco5 (round 4), 3 more leaves split; the present final database (eco6): SIGNOFF FAIL with 24 passed, clocks failing only on the two pending rows of the third round's clock transition (137.02 ps at tt, no pin over), slack (-0.048 ns, 2 endpoints), electrical (33 pins at ss, 1 at tt) and die area open; model-compare PASS; scan shift PASS (runs/v3_make_signoff.rst)"

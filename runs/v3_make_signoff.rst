@@ -126,3 +126,43 @@ The worst hold path runs from ``zoom/amplitude[9]`` to
 ("round 2, 2 delay cells, expected delays 0.938 and 0.252 ns"). The balance
 read the new halves on their placement estimate, early, and padded their
 branch, which came out late once routed. Its sign-off run was stopped.
+
+ECO rounds 4 and 5 without the core clock balance
+-------------------------------------------------
+
+Commit 829ebca leaves the core clock unbalanced in a round that splits
+leaves. With its ECO scripts, two more rounds ran by hand on cores 0 to 11
+and 12 to 14 in the same clone, each on sign-off's extraction of the round
+before (``make eco RUN=eco5 ECO_FROM=eco3``, then ``RUN=eco6
+ECO_FROM=eco5``); ``make signoff`` itself stops after ``ECO_ROUNDS`` (3).
+
+=====  ===============  ================  =============================  ===========  ========================
+Round  Leaves split     Setup at ss       Hold at ss / tt / ff           Transition   Clock transition at tt
+=====  ===============  ================  =============================  ===========  ========================
+3      none             -0.024 ns, 3      +0.342 / +0.168 / +0.116 ns    33 and 1     196.45 ps, 335 pins over
+4      15               -0.132 ns, 2      +0.334 / +0.170 / +0.118 ns    30 and 1     188.28 ps, 12 pins over
+5      3                -0.048 ns, 2      +0.343 / +0.171 / +0.118 ns    33 and 1     137.02 ps, none over
+=====  ===============  ================  =============================  ===========  ========================
+
+The figures are sign-off's (``signoff run -j 8`` on eco5 and ``-j 6`` on
+eco6, each with ``--record``, and the views and the project's checks of
+``make signoff`` after it). On eco6 the clock check passes at every corner and
+mode; it failed only on the two pending rows that listed v3's clock
+transition, which sign-off asks to remove::
+
+   fail pending/slew/func/tt_025C_1v80: nothing fails under the pending row venosa_nta:clocks:slew/func/tt_025C_1v80: remove the row
+
+With the two rows removed, ``signoff run --only clocks`` on eco6 passed 22
+of 22 items. The project's checks on eco6: ``make model-compare`` pass (180
+figures, 30 beyond the tolerance and each explained) and ``make
+model-compare-bad`` failed every edited view; trunk report 1,743 of 8,601
+segments off met3 and met4 beyond pin access on 539 trunk nets, every one
+ruled (listed), skew 0.412 ns at ss and 0.178 ns at ff; ``make
+clock-checks-bad``, ``make scan-shift`` (8 chains, the longest 1,203) and
+its bad copies, ``make xcheck``, ``make floorplan-check`` with only
+utilization failing (listed), and ``make listed-miss-bad``.
+
+The worst setup path is again ``zoom/lane[0].lane/multiplier/product_imag[0]``
+to ``zoom/lane[0].lane/sum_imag[43]`` (-0.048 ns); in round 4 it was
+``sequencer/unit_abort`` to ``zoom/state[0]`` (-0.132 ns), whose registers sit
+on split leaves. eco6 is the present final database.

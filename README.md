@@ -9,7 +9,7 @@ block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![The block after detailed routing and three ECO rounds, run v3 (commit f9c9988): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v3_design.png)
+![The block after detailed routing and five ECO rounds, run v3 (commit f9c9988, ECO rounds 4 and 5 by the scripts of 829ebca): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v3_design.png)
 
 ## Status
 
@@ -21,28 +21,33 @@ is armed while the front end is in reset, or in progress when it falls, ends
 with `LOST` (specification, Capture). The testbench's `reset_arm` test sweeps
 the reset across the ARM handshake and fails on the earlier RTL.
 
-The figures below come from run v3, `make signoff` on a fresh clone of
-commit f9c9988 (`runs/v3_make_signoff.rst`), unless another run is named.
-Its first global route left three routing cells one track over (two at the
-south-west corner of `ref_mem0`, one beside the pass-through's east pins),
-detailed routing ended without a violation, and three ECO rounds on
-sign-off's extraction brought setup at ss from −0.599 to −0.024 ns with hold
-met at every corner. Its `signoff run` gave SIGNOFF FAIL with 24 checks
-passed: the clock check failed at tt (335 clock pins over 150 ps, all on
-leaves of the gated result clocks), and setup (3 endpoints), transition
-(33 pins at ss, 1 at tt) and the die area are open. LVS, DRC, antennas, IR
-drop, power, routing, equivalence, gate-level simulation, crossings, bench,
-coverage and mutants passed, and so did the hand-off views' comparison with
-the block, the scan shift, the core clock skew and the four-state reset
-check. The clock-trunk report and the floorplan check's utilization fail
-and are listed. Run v3 has no miss that release 1.0's run v1 did not have
-except the clock transition at tt, and its setup miss is 0.014 ns larger.
+The figures below come from run v3 (`runs/v3_make_signoff.rst`) unless
+another run is named: `make signoff` on a fresh clone of commit f9c9988,
+whose three ECO rounds brought setup at ss from −0.599 to −0.024 ns with
+hold met at every corner, followed by two more ECO rounds by the scripts of
+commit 829ebca on the same clone. Its first global route left three routing
+cells one track over (two at the south-west corner of `ref_mem0`, one beside
+the pass-through's east pins), and detailed routing ended without a
+violation. The third round's database failed sign-off's clock check at tt
+(335 clock pins over 150 ps, all on leaves of the gated result clocks). The
+fourth and fifth rounds split those leaves behind second drivers, and on the
+fifth round's database (eco6) `signoff run` passed 24 checks and left
+setup (−0.048 ns on 2 endpoints), transition (33 pins at ss, 1 at tt) and
+the die area open. Its clock check failed only on the two pending rows that
+still listed the third round's clock transition, and passed on its own run
+once they were removed. LVS, DRC, antennas, IR drop, power, routing,
+equivalence, gate-level simulation, crossings, bench, coverage and mutants
+passed, and so did the hand-off views' comparison with the block, the scan
+shift, the core clock skew and the four-state reset check. The clock-trunk
+report and the floorplan check's utilization fail and are listed. Beside
+release 1.0's run v1, v3 has the same kinds of miss, with setup 0.038 ns
+further short, fewer transition pins, and three routing cells over at the
+first global route where v1 had none.
 
-The ECO round that splits the slow core clock leaves (commit 71b4b75) made
-things worse when run on v3's third round (probe p4): the core clock balance
-that follows in the same round read the new halves on the placement
-estimate and put 0.94 ns of delay cells before the result branch, which
-missed hold by 0.749 ns at ss once extracted.
+The core clock leaves are split in a round that does not balance the core
+clock: with the balance in the same round (commit 71b4b75, probe p4) the
+new halves were padded on their placement estimate and hold missed by
+0.749 ns at ss once extracted.
 
 Release 1.0 is the commit tagged `v1.0`, with the earlier RTL, and run v1
 (`runs/v1_release.rst`) is its layout: SIGNOFF FAIL with 25 checks passed,
@@ -52,17 +57,13 @@ at tt, and the die area listed.
 Open, each with its cause in `signoff/pending` where sign-off or one of the
 project's checks measures it:
 
-- Clock transition at tt in v3: 196.45 ps at
-  `sequencer/result[0].amplitude[14]`, 335 of 8,087 clock pins over 150 ps
-  on the leaves `clknet_3_2__leaf` and `clknet_3_7__leaf` of each
-  `sequencer/result[k].result_clk` (up to 25 registers spread over one
-  `clkbuf_16`) and one leaf of `engine/datapath_clk`. No ECO repair reaches
-  a core clock leaf yet (probe p4 above).
-- Setup at ss in v3: −0.024 ns on 3 endpoints (`zoom/lane[0].lane`'s
-  multiplier to its imaginary sum) after the third and last ECO round.
+- Setup at ss in v3: −0.048 ns on 2 endpoints (`zoom/lane[0].lane`'s
+  multiplier to its imaginary sum) after the fifth ECO round. `make
+  signoff` runs three rounds (`ECO_ROUNDS`), which left −0.024 ns and the
+  slow clock leaves.
 - Transition in v3: 33 pins at ss (worst the input of a repeater that the
   first ECO round put on `bank_p0_write_data[60]`, 1.308 ns) and 1 at tt
-  (0.7519 ns).
+  (0.7538 ns).
 - Global-route overflow: three routing cells one track over in v3 (none in
   probe g1, the same placement with another tree; the tree step is not
   repeatable, runs d1 and d2). Detailed routing cleared them.
@@ -71,7 +72,7 @@ project's checks measures it:
   placement or overflowed global routing by about 110,000, and 24.4% is the
   smallest outline that global routing clears (runs f1 to f3, f1o, u30, u25,
   u20, a3; derivation in `doc/specification.rst`).
-- The clock-trunk report: 1,540 of 8,038 trunk segments in v3 leave met3 and
+- The clock-trunk report: 1,743 of 8,601 trunk segments in v3 leave met3 and
   met4 beyond pin access, most within 8 µm of a pin of their net.
 - The cell count is 68,178 at synthesis in run v3 against about 38,000
   (full-precision complex multipliers, the peak search's power units and
@@ -86,9 +87,11 @@ matches the block as signed off, and the pending rows of sign-off name the
 items that missed in v3. The flow orders the clock sinks by name, keeps the
 AHB-Lite pins 14 µm inside their column and routes met4 globally without a
 reserve. Each ECO round gives a second driver to a tree net whose buffer
-loads see more than 0.7 ns, removes a clock cell whose output net has lost
-its loads, keeps the platform's dont-use cells out and pads the tie cells
-before it legalizes.
+loads see more than 0.7 ns, splits a core clock leaf whose registers see
+more than 0.22 ns at ss behind a second driver among them (and then leaves
+the core clock's balance to the next round), removes a clock cell whose
+output net has lost its loads, keeps the platform's dont-use cells out and
+pads the tie cells before it legalizes.
 
 RTL freeze: the RTL was frozen at commit 463246e and changed once since, at
 commit c0f559d, for the hang that the `reset_arm` test shows. A later RTL
@@ -105,24 +108,24 @@ change needs a reason from a report, a review or a failing test.
 | bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 17.5 s of RTL simulation, of which `reset_arm` 2.5 s | sign-off `bench`, CI of 069eb20 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 069eb20 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 069eb20 |
-| core clock setup, ss with derates | WNS at least 0 | −0.024 ns on 3 of 18,122 endpoints, `zoom/lane[0].lane/multiplier/product_imag[0]` to `zoom/lane[0].lane/sum_imag[43]` (miss); −0.599 ns before the ECO rounds; −0.010 ns in run v1 | sign-off `slack`, run v3 after ECO round 3 |
-| hold, every corner | WNS at least 0 | +0.342 ns at ss, +0.168 ns at tt, +0.116 ns at ff | sign-off `slack`, run v3 after ECO round 3 |
-| transition and capacitance | Liberty's and the grade's limits | 33 pins over 0.75 ns at ss, 1 at tt, none at ff (worst `slew_repeater13346/A` 1.308 ns at ss, `wire10548/A` 0.7519 ns at tt) (miss); no capacitance pin; every port buffered; 1,288 pins at ss before the ECO rounds | sign-off `electrical`, run v3 after ECO round 3 |
-| clock transition | 150 ps at tt | 196.45 ps at `sequencer/result[0].amplitude[14]`, 335 of 8,087 clock pins over, all on gated result and datapath clock leaves (miss); 145.41 ps in run v1 | sign-off `clocks`, run v3 |
-| port register skew | 0.5 ns | 0.197 ns on `clk_demod` (314 port registers), 0.086 ns on `clk_core`, 0.141 ns on `hclk` (limit 0.6 ns), at ss | sign-off `clocks`, run v3 |
+| core clock setup, ss with derates | WNS at least 0 | −0.048 ns on 2 of 18,122 endpoints, `zoom/lane[0].lane/multiplier/product_imag[0]` to `zoom/lane[0].lane/sum_imag[43]` (miss); −0.599 ns before the ECO rounds, −0.024 ns after the third; −0.010 ns in run v1 | sign-off `slack`, run v3, ECO round 5 |
+| hold, every corner | WNS at least 0 | +0.343 ns at ss, +0.171 ns at tt, +0.118 ns at ff | sign-off `slack`, run v3, ECO round 5 |
+| transition and capacitance | Liberty's and the grade's limits | 33 pins over 0.75 ns at ss, 1 at tt, none at ff (worst `slew_repeater13346/A` 1.308 ns at ss, `wire10548/A` 0.7538 ns at tt) (miss); no capacitance pin; every port buffered; 1,288 pins at ss before the ECO rounds | sign-off `electrical`, run v3, ECO round 5 |
+| clock transition | 150 ps at tt | 137.02 ps at `sequencer/result[6].amplitude[19]`, 0 of 8,087 clock pins over; 196.45 ps and 335 pins after the third round | sign-off `clocks`, run v3, ECO round 5 |
+| port register skew | 0.5 ns | 0.201 ns on `clk_demod` (314 port registers), 0.073 ns on `clk_core`, 0.141 ns on `hclk` (limit 0.6 ns), at ss | sign-off `clocks`, run v3, ECO round 5 |
 | global-route overflow | 0 | 3 routing cells one track over at the first global route (miss), none after detailed routing; 0 in probe g1 on the same placement | flow log, run v3 |
-| detailed routing | no violation | none (44,086 after the first iteration, 0 after the fifteenth and after the antenna rounds) | sign-off `routing` and `drc`, run v3 |
-| antennas | none | none | sign-off `antenna`, run v3 |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v3 |
-| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v3 |
-| power | no limit | 157.52 mW at the workload's activity (SRAMs 93.85 mW, clock network 22.26 mW) | sign-off `power`, run v3 |
+| detailed routing | no violation | none (44,086 after the first iteration, 0 after the fifteenth and after the antenna rounds and each ECO round) | sign-off `routing` and `drc`, run v3, ECO round 5 |
+| antennas | none | none | sign-off `antenna`, run v3, ECO round 5 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v3, ECO round 5 |
+| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v3, ECO round 5 |
+| power | no limit | 157.53 mW at the workload's activity (SRAMs 93.85 mW, clock network 22.27 mW) | sign-off `power`, run v3, ECO round 5 |
 | starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run v3; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
-| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v3 |
-| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v3 |
-| core clock skew | 0.6 ns | 0.338 ns at ss, 0.170 ns at ff | `make clock-checks`, run v3 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 1,540 of 8,038 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); every trunk net has the rule | `make clock-checks`, run v3 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v3 |
-| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself; an underated view fails | `make model-compare` and `model-compare-bad`, run v3 |
+| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v3, ECO round 5 |
+| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v3, ECO round 5 |
+| core clock skew | 0.6 ns | 0.412 ns at ss, 0.178 ns at ff | `make clock-checks`, run v3, ECO round 5 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 1,743 of 8,601 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); every trunk net has the rule | `make clock-checks`, run v3, ECO round 5 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v3, ECO round 5 |
+| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself; an underated view fails | `make model-compare` and `model-compare-bad`, run v3, ECO round 5 |
 | reset crossings into `hclk` and `clk_core` | none unsynchronized | pass; the bypassed top fails both | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
@@ -166,7 +169,7 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make design-picture PICTURE_ODB=...` | the picture of a database: macros with their names, cells coloured by unit, channels |
 | `make finish` | the flow to GDS: clock tree, routing, fill and the final report |
 | `make clock-checks` | the clock-trunk report (layer and width of every trunk segment) and the core clock skew at each corner, on the routed database; each kind of trunk miss has its own key (`clock-trunks-unrouted`, `-rule`, `-layers`, `-width`) and passes on only while `signoff/pending` has a row for it, and a skew over 0.6 ns at either corner always fails |
-| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage on a copy of a routed run: with the run's extracted parasitics (or sign-off's own, at each corner, from `ECO_PARASITICS`), `flow/venosa_nta/eco.tcl` resizes slow clock gates, buffers slow clock nets among their sinks, gives a tree net with slow buffer loads a second driver beside the first, repeats `test_mode`, buffers SRAM outputs over their capacitance limit, repairs transition and capacitance, balances the core clock again where its spread exceeds 0.5 ns, repairs setup and hold, and removes clock cells whose output net has lost its loads; nets that an edit touched take the placement estimate, the others keep the extraction; it then routes the changed nets, repairs antennas and refills, and the flow's final report and GDS follow |
+| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage on a copy of a routed run: with the run's extracted parasitics (or sign-off's own, at each corner, from `ECO_PARASITICS`), `flow/venosa_nta/eco.tcl` resizes slow clock gates, buffers slow clock nets among their sinks, gives a tree net with slow buffer loads a second driver beside the first, splits a core clock leaf with slow registers behind a second driver among them (the core clock is then not balanced in that round), repeats `test_mode`, buffers SRAM outputs over their capacitance limit, repairs transition and capacitance, balances the core clock again where its spread exceeds 0.5 ns, repairs setup and hold, and removes clock cells whose output net has lost its loads; nets that an edit touched take the placement estimate, the others keep the extraction; it then routes the changed nets, repairs antennas and refills, and the flow's final report and GDS follow |
 | `make clock-checks-bad` | `make clock-checks` on two bad copies of the routed database (a trunk net without its rule, a register behind four delay cells), which must fail whatever trunk miss is listed |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift through every chain of a netlist, and its bad inputs |
 | `make signoff` | the whole flow from a clean run folder (`build/flow/routed`), then ECO rounds (`flow/venosa_nta/eco_rounds.sh`): each round runs sign-off's extraction of the run before it, times it at ss, tt and ff on that extraction (`flow/venosa_nta/eco_check.tcl`) and runs the ECO on it, until setup and hold are met, a round shrinks neither miss or fails, or `ECO_ROUNDS` (3) rounds have run; the best round becomes `build/flow/main` and each round is a line of `build/eco_rounds.txt`; then the hand-off views (log in `build/signoff/views.log`) beside `signoff run -j 8 --record` in both modes at every corner (it rewrites `runs/signoff.csv`), the views' comparison with the block and its bad input, and the project's own checks |
