@@ -202,14 +202,8 @@ proc eco_halves {loads} {
     return [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
 }
 
-# Clock nets whose register sinks see a slow edge get a clock buffer among
-# those sinks, and a larger net is split in two halves along its longer side,
-# each half behind a buffer of its own, so that both halves keep the same
-# delay. The core clock is left out: its new buffers moved arrivals far more
-# than the balance could see, 1.619 ns of skew at ss against 0.378 ns
-# expected (run r34), so its slow sinks stay a listed miss.
-proc eco_repair_clock_nets {sink_slew_limit buffer_cell clocks} {
-    set block [ord::get_db_block]
+# clock nets by name whose register sinks see a slow edge
+proc eco_slow_clock_nets {clocks sink_slew_limit} {
     set nets [dict create]
     foreach clock $clocks {
         foreach pin [all_registers -clock $clock -clock_pins] {
@@ -219,18 +213,37 @@ proc eco_repair_clock_nets {sink_slew_limit buffer_cell clocks} {
             }
         }
     }
+    return $nets
+}
+
+# loads of a net other than antenna diodes
+proc eco_sink_loads {net} {
+    set loads {}
+    foreach iterm [eco_loads $net] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Clock nets whose register sinks see a slow edge get a clock buffer among
+# those sinks, and a larger net is split in two halves along its longer side,
+# each half behind a buffer of its own, so that both halves keep the same
+# delay. The core clock is left out: its new buffers moved arrivals far more
+# than the balance could see, 1.619 ns of skew at ss against 0.378 ns
+# expected (run r34), so its slow leaves are split instead, without a new
+# level (eco_split_slow_leaves).
+proc eco_repair_clock_nets {sink_slew_limit buffer_cell clocks} {
+    set block [ord::get_db_block]
+    set nets [eco_slow_clock_nets $clocks $sink_slew_limit]
     set repaired 0
     dict for {name net} $nets {
         set driver [eco_driver $net]
         if {$driver eq "NULL"} {
             continue
         }
-        set loads {}
-        foreach iterm [eco_loads $net] {
-            if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-                lappend loads $iterm
-            }
-        }
+        set loads [eco_sink_loads $net]
         if {[llength $loads] < 8} {
             set halves [list $loads]
         } else {
@@ -387,12 +400,7 @@ proc eco_repeat_slow_nets {reach buffer_cell} {
     set inserted 0
     dict for {name net} [eco_slow_signal_nets] {
         set origin [eco_location [eco_driver $net]]
-        set loads {}
-        foreach iterm [eco_loads $net] {
-            if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-                lappend loads $iterm
-            }
-        }
+        set loads [eco_sink_loads $net]
         foreach cluster [eco_clusters $loads $reach] {
             set centre [eco_centroid $cluster]
             if {[eco_distance $origin $centre] <= $reach} {
@@ -507,15 +515,7 @@ proc eco_clone_driver {net moved location} {
 # which the signal repairs never touch.
 proc eco_split_slow_leaves {sink_slew_limit clocks} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set nets [dict create]
-    foreach clock $clocks {
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            if {[get_property $pin slew_max] > $sink_slew_limit} {
-                set net [[sta::sta_to_db_pin $pin] getNet]
-                dict set nets [$net getName] $net
-            }
-        }
-    }
+    set nets [eco_slow_clock_nets $clocks $sink_slew_limit]
     set split 0
     dict for {name net} $nets {
         set driver [eco_driver $net]
@@ -523,12 +523,7 @@ proc eco_split_slow_leaves {sink_slew_limit clocks} {
             puts "eco: leaf $name has no clock buffer driver, left as it is"
             continue
         }
-        set loads {}
-        foreach iterm [eco_loads $net] {
-            if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-                lappend loads $iterm
-            }
-        }
+        set loads [eco_sink_loads $net]
         if {[llength $loads] < 4} {
             continue
         }
