@@ -57,6 +57,9 @@ at tt, and the die area listed.
 Open, each with its cause in `signoff/pending` where sign-off or one of the
 project's checks measures it:
 
+- A `make signoff` of the present flow from a clean checkout. v3's first
+  three ECO rounds ran without the leaf split, and its fourth and fifth by
+  hand, so `make signoff` has not yet run with the split in its rounds.
 - Setup at ss in v3: −0.048 ns on 2 endpoints (`zoom/lane[0].lane`'s
   multiplier to its imaginary sum) after the fifth ECO round. `make
   signoff` runs three rounds (`ECO_ROUNDS`), which left −0.024 ns and the
