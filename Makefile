@@ -505,11 +505,10 @@ mutants:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early-$(RUN)
 
-# Sign-off: the whole flow from a clean run folder to GDS, ECO rounds on
-# sign-off's own extraction (an ECO on the flow's extraction balanced the
-# clock against figures 1 ns off, run m2), the sign-off command in both modes
-# at every corner, writing its figures to runs/signoff.csv, then the
-# project's own checks. Every check runs even when an earlier one fails, and
+# Sign-off: the flow to GDS, ECO rounds on sign-off's own extraction (an ECO
+# on the flow's extraction balanced the clock against figures 1 ns off, run
+# m2), the sign-off command in both modes at every corner, writing its
+# figures to runs/signoff.csv, then the project's own checks. Every check runs even when an earlier one fails, and
 # the target fails at the end if any failed and is not listed in
 # signoff/pending.
 #
@@ -518,11 +517,27 @@ early: ci-flow
 # ss, tt and ff, a round shrinks neither the setup nor the hold miss, or
 # ECO_ROUNDS rounds have run. It links the round that misses least as
 # build/flow/main and writes one line per round to build/eco_rounds.txt.
-ECO_ROUNDS ?= 3
+#
+# The routed run build/flow/routed is kept when flow/venosa_nta/routed_inputs.sh
+# lists the same inputs as when it was routed (build/flow/routed/inputs.txt):
+# the committed files that the flow reads up to the filled database, the kit
+# and flow files, and the tools' versions. Any other difference routes it
+# afresh in a clean run folder; so does removing build/flow/routed.
+ECO_ROUNDS ?= 5
 SIGNOFF_JOBS ?= 8
+ROUTED := $(FLOW_BUILD)/routed
 signoff:
-	rm -rf $(FLOW_BUILD)/routed $(FLOW_BUILD)/repaired $(FLOW_BUILD)/main $(FLOW_BUILD)/eco[0-9]*
-	$(MAKE) finish RUN=routed
+	rm -rf $(FLOW_BUILD)/repaired $(FLOW_BUILD)/main $(FLOW_BUILD)/eco[0-9]*
+	mkdir -p $(FLOW_BUILD)
+	flow/venosa_nta/routed_inputs.sh $(RTL) > $(FLOW_BUILD)/routed_inputs.txt
+	if [ -f $(ROUTED)/inputs.txt ] && cmp -s $(ROUTED)/inputs.txt $(FLOW_BUILD)/routed_inputs.txt && \
+		[ -f $(ROUTED)/results/sky130hd/venosa_nta/base/6_final.odb ]; then \
+		echo "signoff: $(ROUTED) was routed from these inputs and is kept"; \
+	else \
+		rm -rf $(ROUTED); \
+		$(MAKE) finish RUN=routed; \
+		mv $(FLOW_BUILD)/routed_inputs.txt $(ROUTED)/inputs.txt; \
+	fi
 	ECO_ROUNDS=$(ECO_ROUNDS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CPUS=$(CPUS) \
 		flow/venosa_nta/eco_rounds.sh routed
 	# Build the views while sign-off runs, since both only read the chosen round.
