@@ -152,11 +152,44 @@ if {$repeated} {
 # are buffered beside the macro, outside its halo.
 puts "eco: [eco_buffer_macro_outputs sky130_fd_sc_hd__buf_4 12] SRAM outputs buffered"
 
+# The balance of the clock trees (below) and the spread it works on
+source [file join [file dirname [info script]] clock_balance.tcl]
+proc refresh_timing {} {
+    eco_refresh_parasitics
+    sta::find_timing_cmd 0
+}
+proc eco_clock_spread {clock} {
+    set ::balance_clock $clock
+    set arrivals {}
+    foreach pin [balance_sinks] {
+        lappend arrivals [sink_arrival $pin]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+
 # Tree nets with more buffer loads than one driver switches within the limit
 # get a second driver (probe p1b: 102 to 18 transition pins at ss).
 set ::eco_rewired_nets {}
 puts "eco: [eco_clone_tree_drivers 0.7 {clk_core clk_demod hclk}] tree drivers doubled"
-set split_leaves [eco_split_slow_leaves 0.22 clk_core]
+
+# Core clock leaves with a slow edge at their registers are split (run v3:
+# 335 clock pins over 150 ps at tt). The new halves carry the placement
+# estimate until they are routed, which read them early, and a balance on
+# that estimate put 0.94 ns of delay cells before their branch (probe p4:
+# hold -0.749 ns at ss once extracted), so the core clock is not balanced in
+# a round that splits leaves. A round whose core clock needs a balance
+# (spread over 0.5 ns) splits none: split in the first round, before the
+# tree was balanced, the setup repair worked against 1.4 ns of spread and
+# left -0.138 ns at ss on its own estimate, where the balanced first round of
+# run v3 reached +0.074 ns (run e1).
+set core_spread [eco_clock_spread clk_core]
+if {$core_spread > 0.5} {
+    set split_leaves 0
+    puts [format "eco: clk_core spread %.3f ns, no leaf split in a round that balances it" $core_spread]
+} else {
+    set split_leaves [eco_split_slow_leaves 0.22 clk_core]
+}
 puts "eco: $split_leaves core clock leaves split"
 
 # transition and capacitance, then hold, with test_mode free while its net is
@@ -175,29 +208,14 @@ eco_summary repaired
 # the extracted parasitics. Each delay cell changes its node's net, which then
 # takes the placement estimate: with the old extraction the timer gave the
 # cell no wire delay, and read those branches early (run r32: 0.434 ns
-# expected, 0.736 ns routed).
-source [file join [file dirname [info script]] clock_balance.tcl]
-proc refresh_timing {} {
-    eco_refresh_parasitics
-    sta::find_timing_cmd 0
-}
-# The demodulator clock is balanced the same way, for its port registers.
-# The new halves of split leaves carry the placement estimate until they are
-# routed, which read them early, and a balance on that estimate put 0.94 ns of
-# delay cells before their branch (probe p4: hold -0.749 ns at ss once
-# extracted). The core clock is not balanced in a round that splits leaves.
+# expected, 0.736 ns routed). The demodulator clock is balanced the same way,
+# for its port registers.
 foreach clock {clk_demod clk_core} {
     if {$clock eq "clk_core" && $split_leaves > 0} {
         puts "eco: clk_core not balanced, $split_leaves leaves split in this round"
         continue
     }
-    set ::balance_clock $clock
-    set arrivals {}
-    foreach pin [balance_sinks] {
-        lappend arrivals [sink_arrival $pin]
-    }
-    set arrivals [lsort -real $arrivals]
-    set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    set spread [eco_clock_spread $clock]
     if {$spread > 0.5} {
         puts [format "eco: %s spread %.3f ns, balancing" $clock $spread]
         balance_tree 0.1 2 {*}$::balance_cells
@@ -292,37 +310,116 @@ dict for {name net} $changed_nets {
 }
 puts "eco: [dict size $changed_nets] nets to route again"
 
-# trunks routed without the double-width rule get it and are routed again
+# A trunk routed in an ECO found met3 and met4 taken by the signal wires
+# around it and went down to met1 and met2 (run e2: the 49 trunk nets that
+# the ECO routed again went from 277 segments off met3 and met4 to 633), so
+# the signal nets beside it on its layers are routed again with it.
+proc eco_clear_corridors {trunks} {
+    set nets [eco_corridor_nets $trunks]
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [llength $nets] signal nets beside [llength $trunks] trunk nets routed again with them"
+}
+
+# Trunks without the double-width rule get it and are routed again. The
+# trunks to route are routed globally at the default width, as in the flow
+# (route_layers.tcl), and get the rule back for detailed routing. With the
+# rule, the incremental global route found no room for 21 of them at double
+# width, sent them round the congestion, up to 1.1 mm from their pins, and
+# took the rule off (GRT-0273, run e1): their trunk segments off met3 and
+# met4 went from 82 to 383. Trunks that the edits did not touch keep their
+# wires: routed afresh in every round, the same trunk nets went from 808
+# segments off met3 and met4 in the routed run to 1,483 after five rounds
+# (run v3).
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+set routed_trunks {}
 set ruled_trunks 0
 foreach net [clock_trunk_nets $block {clk_core clk_demod hclk}] {
     if {[$net getNonDefaultRule] eq "NULL"} {
-        $net setNonDefaultRule $trunk_rule
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         incr ruled_trunks
+    } elseif {[$net getWire] eq "NULL"} {
+        $net setNonDefaultRule NULL
+    } else {
+        continue
     }
+    lappend routed_trunks $net
 }
-puts "eco: $ruled_trunks trunk nets given the double-width rule"
+puts "eco: [llength $routed_trunks] trunk nets to route, $ruled_trunks of them without the double-width rule"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach net $routed_trunks {
+    $net setNonDefaultRule $trunk_rule
+}
+eco_clear_corridors $routed_trunks
 
-# Started on a routed database in a new session, the detailed router reads
-# the trunks' wide wires back wrongly: it left the clk_demod port net open
-# and 63 trunk nets with single-point segments, whether the rule was on or
-# off while it routed (runs r28, r30 and r31). The trunks are routed afresh
-# from their global routes, as in the flow.
-set rerouted_trunks 0
-foreach net [clock_trunk_nets $block {clk_core clk_demod hclk}] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted_trunks
+# Started in a new session on a routed database, the detailed router loses a
+# segment of a few trunk nets that it was not asked to route, and leaves a
+# path of a single point in their wires: the clk_demod port net and 63 trunk
+# nets in runs r30 and r31, the clk_demod port net and 15 trunk nets in run
+# e1. Such nets are routed again, at most three times, and the ECO stops if
+# one is left.
+proc eco_broken_wires {} {
+    set broken {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set points -1
+        set single 0
+        while {1} {
+            set opcode [$decoder next]
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_END_DECODE]} {
+                if {$points == 1} {
+                    set single 1
+                }
+                set points [expr {$opcode == $odb::dbWireDecoder_JUNCTION ? 1 : 0}]
+                if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+                    break
+                }
+            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                incr points
+            } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]} {
+                set points 2
+            }
+        }
+        if {$single} {
+            lappend broken $net
+        }
+    }
+    return $broken
+}
+proc eco_detailed_route {} {
+    detailed_route {*}$::all_args
+    for {set pass 1} {1} {incr pass} {
+        set broken [eco_broken_wires]
+        set names {}
+        foreach net $broken {
+            lappend names [$net getName]
+        }
+        if {![llength $broken]} {
+            return
+        }
+        if {$pass > 3} {
+            error "eco: [llength $broken] nets still have a path of a single point: $names"
+        }
+        puts "eco: [llength $broken] nets with a path of a single point routed again: $names"
+        foreach net $broken {
+            odb::dbWire_destroy [$net getWire]
+        }
+        eco_clear_corridors $broken
+        detailed_route {*}$::all_args
     }
 }
-puts "eco: $rerouted_trunks trunk nets to route afresh"
 
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$::all_args
+eco_detailed_route
 
 # antennas, at most three rounds
 set rounds 0
@@ -330,7 +427,7 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
     puts "eco: antenna round $rounds"
     repair_antennas -allow_congestion
-    detailed_route {*}$::all_args
+    eco_detailed_route
 }
 puts "eco: [check_antennas] nets break the antenna rule after $rounds rounds"
 

@@ -95,3 +95,30 @@ set transition [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 puts [format "eco check: %s setup %.3f ns %d failing, hold %.3f ns %d failing, %d transition, %d capacitance" \
     $corner $setup $setup_failing $hold $hold_failing $transition $capacitance]
+
+# At tt, the worst transition at a clock pin of a register or an SRAM, which
+# sign-off holds to 150 ps. The ECO rounds weigh it with the slacks (run v3:
+# setup and hold met at every corner after the third round, with 335 clock
+# pins over 150 ps at tt).
+if {$corner eq "typical"} {
+    set clock_pins [all_registers -clock_pins]
+    foreach pin [get_pins -quiet -hierarchical */sram/clk*] {
+        lappend clock_pins $pin
+    }
+    set worst 0.0
+    set over 0
+    foreach pin $clock_pins {
+        set slew [expr {[get_property $pin slew_max] * 1000.0}]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+        if {$slew > 150.0} {
+            incr over
+        }
+    }
+    if {![llength $clock_pins]} {
+        error "eco check: no clock pin found"
+    }
+    puts [format "eco check: typical clock transition %.2f ps, %d of %d clock pins over 150 ps" \
+        $worst $over [llength $clock_pins]]
+}

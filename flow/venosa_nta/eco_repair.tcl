@@ -575,3 +575,79 @@ proc eco_remove_unloaded_clock_cells {} {
     }
     return $removed
 }
+
+# Signal nets with a wire segment on met3 or met4 in a routing cell that one
+# of the given trunk nets' global routes takes on the same layer; clock nets
+# and nets with a non-default rule are left out. Their wires
+# come off with the trunks', so that the detailed router routes them
+# together, as in the flow, and does not have to take the trunk round them.
+proc eco_corridor_nets {trunks} {
+    set block [ord::get_db_block]
+    set grid_x [[$block getGCellGrid] getGridX]
+    set grid_y [[$block getGCellGrid] getGridY]
+    set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    set origin_x [lindex $grid_x 0]
+    set origin_y [lindex $grid_y 0]
+    set cells [dict create]
+    set skip [dict create]
+    foreach net $trunks {
+        dict set skip [$net getName] 1
+        foreach guide [$net getGuides] {
+            set layer [[$guide getLayer] getName]
+            if {$layer ni {met3 met4}} {
+                continue
+            }
+            set box [$guide getBox]
+            for {set x [expr {([$box xMin] - $origin_x) / $step_x}]} {$x <= ([$box xMax] - 1 - $origin_x) / $step_x} {incr x} {
+                for {set y [expr {([$box yMin] - $origin_y) / $step_y}]} {$y <= ([$box yMax] - 1 - $origin_y) / $step_y} {incr y} {
+                    dict set cells $layer,$x,$y 1
+                }
+            }
+        }
+    }
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"
+                || [dict exists $skip [$net getName]]} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set layer ""
+        set previous {}
+        set hit 0
+        while {!$hit && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+                    || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+                set layer [[$decoder getLayer] getName]
+                set previous [expr {$opcode == $odb::dbWireDecoder_JUNCTION ? [$decoder getJunctionValue] : {}}]
+            } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set point [$decoder getPoint]
+                if {[llength $previous] == 2 && $layer in {met3 met4}} {
+                    lassign $previous x0 y0
+                    lassign $point x1 y1
+                    set xa [expr {(min($x0, $x1) - $origin_x) / $step_x}]
+                    set xb [expr {(max($x0, $x1) - $origin_x) / $step_x}]
+                    set ya [expr {(min($y0, $y1) - $origin_y) / $step_y}]
+                    set yb [expr {(max($y0, $y1) - $origin_y) / $step_y}]
+                    for {set x $xa} {!$hit && $x <= $xb} {incr x} {
+                        for {set y $ya} {!$hit && $y <= $yb} {incr y} {
+                            if {[dict exists $cells $layer,$x,$y]} {
+                                set hit 1
+                            }
+                        }
+                    }
+                }
+                set previous $point
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    return $found
+}

@@ -68,6 +68,16 @@ measure() {
         echo "  $lines"
         figures[$run,$corner]="$(picoseconds "${BASH_REMATCH[2]}") ${BASH_REMATCH[3]} $(picoseconds "${BASH_REMATCH[4]}") ${BASH_REMATCH[5]} ${BASH_REMATCH[6]} ${BASH_REMATCH[7]}"
     done
+
+    # the clock-pin transition at tt
+    log=$logs/eco_check_typical.log
+    lines=$(grep '^eco check: typical clock transition' "$log" || true)
+    pattern='^eco check: typical clock transition ([0-9]+\.[0-9]{2}) ps, ([0-9]+) of ([0-9]+) clock pins over 150 ps$'
+    if [[ $(grep -c . <<< "$lines") -ne 1 || ! $lines =~ $pattern ]]; then
+        fail "no clock transition figure in $log: '$lines'"
+    fi
+    echo "  $lines"
+    figures[$run,clock]="${BASH_REMATCH[1]} ${BASH_REMATCH[2]}"
 }
 
 picoseconds() {
@@ -89,11 +99,11 @@ nanoseconds() {
     printf '%s%d.%03d' "$sign" $((value / 1000)) $((value % 1000))
 }
 
-# Worst setup miss and worst hold miss over the corners, in ps. A slack
-# that prints as zero on a failing endpoint counts as 1 ps, so that zero
-# means met everywhere.
+# Worst setup miss and worst hold miss over the corners, in ps, and the
+# clock pins over the transition limit at tt. A slack that prints as zero on
+# a failing endpoint counts as 1 ps, so that zero means met everywhere.
 misses() {
-    local run=$1 corner setup setup_failing hold hold_failing transition capacitance amount
+    local run=$1 corner setup setup_failing hold hold_failing transition capacitance amount worst clock_over
     local setup_miss=0 hold_miss=0
     for corner in "${corners[@]}"; do
         read -r setup setup_failing hold hold_failing transition capacitance <<< "${figures[$run,$corner]}"
@@ -110,15 +120,18 @@ misses() {
             fi
         fi
     done
-    echo "$setup_miss $hold_miss"
+    read -r worst clock_over <<< "${figures[$run,clock]}"
+    echo "$setup_miss $hold_miss $clock_over"
 }
 
 summary() {
-    local run=$1 corner setup setup_failing hold hold_failing transition capacitance text=
+    local run=$1 corner setup setup_failing hold hold_failing transition capacitance worst clock_over text=
     for corner in "${corners[@]}"; do
         read -r setup setup_failing hold hold_failing transition capacitance <<< "${figures[$run,$corner]}"
         text+=" ${short_names[$corner]} $(nanoseconds "$setup")/$setup_failing $(nanoseconds "$hold")/$hold_failing $transition $capacitance"
     done
+    read -r worst clock_over <<< "${figures[$run,clock]}"
+    text+=" clock ${worst}ps/$clock_over"
     echo "${text# }"
 }
 
@@ -126,7 +139,8 @@ summary() {
 mkdir -p build
 {
     echo "# ECO rounds, at most $rounds, timed on sign-off's extraction at ss, tt and ff"
-    echo "# each corner: setup worst slack (ns)/failing endpoints, hold likewise, transition and capacitance pins"
+    echo "# each corner: setup worst slack (ns)/failing endpoints, hold likewise, transition and capacitance pins;"
+    echo "# then the worst clock-pin transition at tt and the clock pins over 150 ps"
     echo "# round input output | before | after | decision"
 } > "$record"
 
@@ -134,6 +148,7 @@ extract "$start"
 measure "$start"
 input=$start
 best=
+best_clock=
 best_miss=
 for ((round = 1; round <= rounds; round++)); do
     output=eco$round
@@ -152,22 +167,27 @@ for ((round = 1; round <= rounds; round++)); do
     extract "$output"
     measure "$output"
 
-    # The best round misses least in setup and hold together. The flow
+    # The best round has the fewest clock pins over the transition limit,
+    # and among those misses least in setup and hold together. The flow
     # output is never one, since it lacks the ECO's other repairs.
-    read -r setup_before hold_before <<< "$(misses "$input")"
-    read -r setup_after hold_after <<< "$(misses "$output")"
-    if [[ -z $best ]] || ((setup_after + hold_after < best_miss)); then
+    read -r setup_before hold_before clock_before <<< "$(misses "$input")"
+    read -r setup_after hold_after clock_after <<< "$(misses "$output")"
+    if [[ -z $best ]] || ((clock_after < best_clock ||
+            (clock_after == best_clock && setup_after + hold_after < best_miss))); then
         best=$output
+        best_clock=$clock_after
         best_miss=$((setup_after + hold_after))
     fi
 
-    # A round gains when it shrinks the setup or the hold miss.
+    # A round gains when it shrinks the setup or the hold miss or the clock
+    # pins over the transition limit.
     change="setup miss $(nanoseconds "$setup_before") to $(nanoseconds "$setup_after") ns,"
-    change+=" hold miss $(nanoseconds "$hold_before") to $(nanoseconds "$hold_after") ns"
+    change+=" hold miss $(nanoseconds "$hold_before") to $(nanoseconds "$hold_after") ns,"
+    change+=" clock pins over 150 ps $clock_before to $clock_after"
     last=1
-    if ((setup_after + hold_after == 0)); then
+    if ((setup_after + hold_after + clock_after == 0)); then
         decision="met at every corner"
-    elif ((setup_after < setup_before || hold_after < hold_before)); then
+    elif ((setup_after < setup_before || hold_after < hold_before || clock_after < clock_before)); then
         if ((round == rounds)); then
             decision="$change, ECO_ROUNDS=$rounds reached"
         else
