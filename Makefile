@@ -514,9 +514,11 @@ early: ci-flow
 #
 # flow/venosa_nta/eco_rounds.sh runs ECO rounds eco1, eco2 and so on, each on
 # sign-off's extraction of the one before, until setup and hold are met at
-# ss, tt and ff, a round shrinks neither the setup nor the hold miss, or
-# ECO_ROUNDS rounds have run. It links the round that misses least as
-# build/flow/main and writes one line per round to build/eco_rounds.txt.
+# ss, tt and ff with no clock pin over 150 ps at tt, a round shrinks none of
+# the setup miss, the hold miss and the count of those clock pins, or
+# ECO_ROUNDS rounds have run. It links the round with the fewest such clock
+# pins, and among those the least setup and hold miss, as build/flow/main,
+# and writes one line per round to build/eco_rounds.txt.
 #
 # The routed run build/flow/routed is kept when flow/venosa_nta/routed_inputs.sh
 # lists the same inputs as when it was routed (build/flow/routed/inputs.txt):
@@ -526,7 +528,7 @@ early: ci-flow
 ECO_ROUNDS ?= 5
 SIGNOFF_JOBS ?= 8
 ROUTED := $(FLOW_BUILD)/routed
-signoff:
+signoff: grade
 	rm -rf $(FLOW_BUILD)/repaired $(FLOW_BUILD)/main $(FLOW_BUILD)/eco[0-9]*
 	mkdir -p $(FLOW_BUILD)
 	flow/venosa_nta/routed_inputs.sh $(RTL) > $(FLOW_BUILD)/routed_inputs.txt

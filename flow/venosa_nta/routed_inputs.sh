@@ -2,13 +2,14 @@
 # Inputs of the routed run that make signoff starts from
 #
 # Prints one line per input: a SHA-256 of each committed file that the flow
-# reads up to the routed and filled database, of the kit and flow files it
-# reads, and of the tools' version lines. make signoff keeps build/flow/routed
-# when the list equals the one written beside it, and routes afresh when any
-# line differs, so that a stage is redone when the content of its inputs
-# changes, not their dates. The files listed below as read only after routing
-# (ECO rounds, views, checks and pictures) are left out, so that a change to
-# them alone does not route the design again.
+# reads up to the routed and filled database (the Makefile without its
+# comment lines), of the kit and flow files it reads, and of the tools'
+# version lines. make signoff keeps build/flow/routed when the list equals
+# the one written beside it, and routes afresh when any line differs, so
+# that a stage is redone when the content of its inputs changes, not their
+# dates. The files listed below as read only after routing (ECO rounds,
+# views, checks and pictures) are left out, so that a change to them alone
+# does not route the design again.
 
 set -euo pipefail
 
@@ -28,7 +29,7 @@ after_routing=(
     groute.tcl report_timing.tcl
 )
 
-files=(Makefile flow/grade/* constraints/* "$rtl"/*.v)
+files=(flow/grade/* constraints/* "$rtl"/*.v)
 for file in flow/venosa_nta/*; do
     skip=0
     for name in "${after_routing[@]}"; do
@@ -39,13 +40,15 @@ done
 
 for name in "${after_routing[@]}"; do
     [[ -e flow/venosa_nta/$name ]] || { echo "routed inputs: flow/venosa_nta/$name does not exist" >&2; exit 1; }
-    readers=$(grep -l -F -w "$name" "${files[@]}" | grep -v -x -F -e Makefile -e "$0" || true)
+    readers=$(grep -l -F -w "$name" "${files[@]}" | grep -v -x -F -e "$0" || true)
     if [[ -n $readers ]]; then
         echo "routed inputs: $name is read by the flow up to routing, in: $(tr '\n' ' ' <<< "$readers")" >&2
         exit 1
     fi
 done
 
+# the Makefile without its comment lines, which change no step
+echo "$(grep -v '^[[:space:]]*#' Makefile | sha256sum | cut -d ' ' -f 1)  Makefile without comments"
 sha256sum "${files[@]}"
 find "$flow_home/Makefile" "$flow_home/scripts" "$flow_home/platforms/sky130hd" -type f -print0 | sort -z | xargs -0 sha256sum
 kit=$pdk_root/sky130A/libs.ref
