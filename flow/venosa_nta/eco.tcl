@@ -177,19 +177,26 @@ puts "eco: [eco_clone_tree_drivers 0.7 {clk_core clk_demod hclk}] tree drivers d
 # 335 clock pins over 150 ps at tt). The new halves carry the placement
 # estimate until they are routed, which read them early, and a balance on
 # that estimate put 0.94 ns of delay cells before their branch (probe p4:
-# hold -0.749 ns at ss once extracted), so the core clock is not balanced in
-# a round that splits leaves. A round whose core clock needs a balance
-# (spread over 0.5 ns) splits none: split in the first round, before the
-# tree was balanced, the setup repair worked against 1.4 ns of spread and
-# left -0.138 ns at ss on its own estimate, where the balanced first round of
-# run v3 reached +0.074 ns (run e1).
-set core_spread [eco_clock_spread clk_core]
-if {$core_spread > 0.5} {
-    set split_leaves 0
-    puts [format "eco: clk_core spread %.3f ns, no leaf split in a round that balances it" $core_spread]
-} else {
-    set split_leaves [eco_split_slow_leaves 0.22 clk_core]
+# hold -0.749 ns at ss once extracted), so the balance of this round leaves
+# the registers of split leaves out, and the next round balances them
+# routed (probe p5: 16 leaves split beside 27 delay cells, 327 clock pins
+# over 150 ps at tt down to 12). Allowed only where the core clock needed no
+# balance, no leaf was split in any round of run v4 (spread 1.351, 0.878,
+# 0.604 and 0.518 ns on the extraction).
+set ::eco_split_nets {}
+rename balance_sinks eco_tree_sinks
+proc balance_sinks {} {
+    set sinks {}
+    foreach pin [eco_tree_sinks] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getName] in $::eco_split_nets} {
+            continue
+        }
+        lappend sinks $pin
+    }
+    return $sinks
 }
+set split_leaves [eco_split_slow_leaves 0.22 clk_core]
 puts "eco: $split_leaves core clock leaves split"
 
 # transition and capacitance, then hold, with test_mode free while its net is
@@ -211,10 +218,6 @@ eco_summary repaired
 # expected, 0.736 ns routed). The demodulator clock is balanced the same way,
 # for its port registers.
 foreach clock {clk_demod clk_core} {
-    if {$clock eq "clk_core" && $split_leaves > 0} {
-        puts "eco: clk_core not balanced, $split_leaves leaves split in this round"
-        continue
-    }
     set spread [eco_clock_spread $clock]
     if {$spread > 0.5} {
         puts [format "eco: %s spread %.3f ns, balancing" $clock $spread]
@@ -310,9 +313,9 @@ dict for {name net} $changed_nets {
 }
 puts "eco: [dict size $changed_nets] nets to route again"
 
-# A trunk routed in an ECO found met3 and met4 taken by the signal wires
-# around it and went down to met1 and met2 (run e2: the 49 trunk nets that
-# the ECO routed again went from 277 segments off met3 and met4 to 633), so
+# A trunk routed into a finished layout finds met3 and met4 taken by the
+# signal wires beside it and goes down to met1 and met2 (run e2: 49 trunk
+# nets routed again went from 277 segments off met3 and met4 to 633), so
 # the signal nets beside it on its layers are routed again with it.
 proc eco_clear_corridors {trunks} {
     set nets [eco_corridor_nets $trunks]
@@ -322,45 +325,37 @@ proc eco_clear_corridors {trunks} {
     puts "eco: [llength $nets] signal nets beside [llength $trunks] trunk nets routed again with them"
 }
 
-# Trunks without the double-width rule get it and are routed again. The
-# trunks to route are routed globally at the default width, as in the flow
-# (route_layers.tcl), and get the rule back for detailed routing. With the
-# rule, the incremental global route found no room for 21 of them at double
-# width, sent them round the congestion, up to 1.1 mm from their pins, and
-# took the rule off (GRT-0273, run e1): their trunk segments off met3 and
-# met4 went from 82 to 383. Trunks that the edits did not touch keep their
-# wires: routed afresh in every round, the same trunk nets went from 808
-# segments off met3 and met4 in the routed run to 1,483 after five rounds
-# (run v3).
+# Every trunk is routed afresh, as in the flow. Started in a new session on a
+# routed database, the detailed router reads a trunk wire that it did not draw
+# itself without its rule's width and spacing: with the untouched trunks kept,
+# the signal wires routed beside them kept only the default spacing, and
+# sign-off found 2,225 met3 and 3 met4 spacing errors that the router had not
+# reported (run v4). The trunks go through the incremental global route at
+# the default width, as in the flow (route_layers.tcl), and get their rule
+# back for detailed routing: with the rule, the global route found no room
+# for 21 trunk nets at double width, sent them up to 1.1 mm round the
+# congestion and took the rule off (GRT-0273, run e1).
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-set routed_trunks {}
-set ruled_trunks 0
-foreach net [clock_trunk_nets $block {clk_core clk_demod hclk}] {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr ruled_trunks
-    } elseif {[$net getWire] eq "NULL"} {
-        $net setNonDefaultRule NULL
-    } else {
-        continue
+set routed_trunks [clock_trunk_nets $block {clk_core clk_demod hclk}]
+foreach net $routed_trunks {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    lappend routed_trunks $net
+    $net setNonDefaultRule NULL
 }
-puts "eco: [llength $routed_trunks] trunk nets to route, $ruled_trunks of them without the double-width rule"
+puts "eco: [llength $routed_trunks] trunk nets to route afresh"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 foreach net $routed_trunks {
     $net setNonDefaultRule $trunk_rule
 }
 eco_clear_corridors $routed_trunks
 
-# Started in a new session on a routed database, the detailed router loses a
-# segment of a few trunk nets that it was not asked to route, and leaves a
-# path of a single point in their wires: the clk_demod port net and 63 trunk
-# nets in runs r30 and r31, the clk_demod port net and 15 trunk nets in run
-# e1. Such nets are routed again, at most three times, and the ECO stops if
-# one is left.
+# Started in a new session on a routed database, the detailed router has
+# lost a segment of trunk nets that it was not asked to route, and left a
+# path of a single point in their wires (the clk_demod port net and 63 trunk
+# nets in runs r30 and r31, 16 in run e1, with those trunks kept). A net with
+# such a path is routed again, at most three times, and the ECO stops if one
+# is left.
 proc eco_broken_wires {} {
     set broken {}
     foreach net [[ord::get_db_block] getNets] {

@@ -532,6 +532,8 @@ proc eco_split_slow_leaves {sink_slew_limit clocks} {
         set clone [eco_clone_driver $net $moved [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]]
         puts [format "eco: %s takes %d of %d registers of leaf %s at %.0f %.0f um" $clone [llength $moved] \
             [llength $loads] $name $x $y]
+        lappend ::eco_split_nets [$net getName] \
+            [[[[ord::get_db_block] findInst $clone] findITerm X] getNet] getName]
         incr split
     }
     return $split
