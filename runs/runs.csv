@@ -102,3 +102,8 @@ p3,2026-12-27,f9c9988+,ECO round,-0.842,,-0.562,,,496494,"probe: v3's first ECO 
 p4,2026-12-27,71b4b75,ECO round,-0.237,,-0.749,,,496494,"probe: a fourth ECO round on v3's eco3 with the core clock leaves over 0.22 ns at ss split (15 leaves); the balance that followed in the round put 0.94 ns of delay cells before the sequencer result branch on the new halves' placement estimate; on its sign-off extraction setup -0.237 ns at ss, hold -0.749/-0.493/-0.252 ns at ss/tt/ff; its sign-off run was stopped (runs/v3_make_signoff.rst)"
 v3r4,2026-12-27,829ebca,ECO round 4 (by hand),-0.132,-0.259,0.118,,0,496494,"run v3's fourth ECO round on eco3 by the ECO scripts of 829ebca (the leaf split without the core clock balance), 15 core clock leaves split; SIGNOFF FAIL with 24 passed: clocks failed (188.28 ps at tt, 12 clock pins over 150 ps), slack (-0.132 ns, 2 endpoints), electrical (30 pins at ss, 1 at tt) and die area open (runs/v3_make_signoff.rst)"
 v3r5,2026-12-27,829ebca,ECO round 5 (by hand),-0.048,-0.093,0.118,,0,496494,"run v3's fifth ECO round on eco5 (round 4), 3 more leaves split; the present final database (eco6): SIGNOFF FAIL with 24 passed, clocks failing only on the two pending rows of the third round's clock transition (137.02 ps at tt, no pin over), slack (-0.048 ns, 2 endpoints), electrical (33 pins at ss, 1 at tt) and die area open; model-compare PASS; scan shift PASS (runs/v3_make_signoff.rst)"
+e1,2026-12-27,4450d50+,ECO round,,,,,,496494,"probe: one ECO round on v3's routed database with the trunks that the edits did not touch keeping their wires; the incremental global route took the rule off 21 trunk nets and sent them up to 1.1 mm round the congestion (GRT-0273); the detailed router lost a segment of 16 trunk nets (clk_demod among them) and the final report stopped on the parasitics; trunk report 1,449 of 7,830 (runs/e2_eco_trunk_routes.rst)"
+e2,2026-12-27,4450d50+,ECO round,-0.189,,-0.085,,,496494,"probe: e1 with the trunks to route taken through the global route at the default width and nets with a single-point path routed again (14, then none); final report and GDS written; trunk report 1,350 of 7,241; on its sign-off extraction setup -0.189 ns at ss, hold -0.033/-0.085/-0.029 ns, clock pins 208.02 ps at tt with 35 over 150 ps (runs/e2_eco_trunk_routes.rst)"
+v4,2026-12-27,01c1d84,signed off after ECO round 3 (routing and DRC failed),0.032,0.000,0.082,136,2228,496494,"make signoff of 01c1d84 at 14 threads from 23:40, keeping the routed run of make signoff of 4450d50 (same inputs list; 1 routing cell one track over after the repairs, detailed routing 44,822 to 0); setup at ss -0.496 ns on the routed database, then -0.318/-0.174/+0.032/-0.035 ns after ECO rounds 1 to 4, hold met, then -0.090/-0.012/met/met; no leaf split (core clock spread over 0.5 ns in every round); SIGNOFF FAIL with 22 passed: routing and drc failed (2,225 met3 and 3 met4 spacing violations between signal nets and trunk wires kept from earlier rounds, which the detailed router reads back without their rule's width), clocks failed (199.57 ps at tt, 327 pins over 150 ps), electrical 41 pins at ss, slack met with a stale pending row; trunk report 1,167 of 6,721 (runs/v4_make_signoff.rst)"
+p5,2026-12-28,741317a+,ECO round,-0.046,,-0.150,,,496494,"probe: one ECO round on v4's eco3 splitting the slow core clock leaves and balancing the core clock with their registers left out (16 leaves, 27 delay cells); on its sign-off extraction clock pins 152.55 ps at tt with 12 over 150 ps (327 before), setup -0.046 ns at ss, hold -0.150/-0.113/-0.010 ns; trunk wires kept as in v4, sign-off not run (runs/v4_make_signoff.rst)"
+p6,2026-12-28,c44aa47,ECO round,-0.473,,-0.152,,0,496494,"probe: one ECO round of c44aa47 on v4's routed run: every trunk routed afresh at the default width in the incremental global route, with the 5,683 signal nets beside their global routes on met3 and met4; 16 leaves split with the core clock balanced around them; detailed routing 28,234 to 0; sign-off routing and DRC pass; trunk report 1,273 of 7,256; on its extraction clock pins 165.12 ps at tt with 8 over 150 ps, setup -0.473 ns at ss, hold -0.152/-0.088/-0.048 ns (runs/v4_make_signoff.rst)"

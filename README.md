@@ -44,10 +44,29 @@ release 1.0's run v1, v3 has the same kinds of miss, with setup 0.038 ns
 further short, fewer transition pins, and three routing cells over at the
 first global route where v1 had none.
 
-The core clock leaves are split in a round that does not balance the core
-clock: with the balance in the same round (commit 71b4b75, probe p4) the
-new halves were padded on their placement estimate and hold missed by
-0.749 ns at ss once extracted.
+Run v4 (`runs/v4_make_signoff.rst`), `make signoff` of commit 01c1d84 on a
+fresh clone that kept the routed run of `make signoff` of 4450d50 (the same
+inputs), kept the trunks' wires between ECO rounds. Its third round met
+setup (+0.032 ns at ss) and hold at every corner, and its trunk report was
+1,167 of 6,721 segments off met3 and met4, but sign-off failed routing and
+DRC: 2,225 met3 and 3 met4 spacing errors between signal nets and trunk
+wires kept from earlier rounds, which the detailed router reads back
+without their rule's width and does not report. Its rule of splitting the
+slow clock leaves only where the core clock needed no balance never fired,
+so 327 clock pins stayed over 150 ps at tt. v4's database is not the
+present one, and its figures stand only in its record.
+
+The present ECO (commit c44aa47) routes every trunk afresh in each round,
+through the incremental global route at the default width, and routes the
+signal nets beside each trunk's global route on met3 and met4 again with it
+(probe p6, one round on v4's routed run: sign-off's routing and DRC checks
+pass, and the trunk report has 1,273 of 7,256 segments off met3 and met4,
+against 1,373 after v3's first round). It splits the slow core clock leaves
+in every round and balances the core clock in the same round with the split
+leaves' registers left out (probe p5: 327 clock pins over 150 ps at tt down
+to 12 in one round, with hold 0.150 ns short at ss on its extraction), and
+the rounds weigh the clock pins over 150 ps with setup and hold. No `make
+signoff` of it has run.
 
 Release 1.0 is the commit tagged `v1.0`, with the earlier RTL, and run v1
 (`runs/v1_release.rst`) is its layout: SIGNOFF FAIL with 25 checks passed,
@@ -57,26 +76,29 @@ at tt, and the die area listed.
 Open, each with its cause in `signoff/pending` where sign-off or one of the
 project's checks measures it:
 
-- A `make signoff` of the present flow from a clean checkout. v3's first
-  three ECO rounds ran without the leaf split, and its fourth and fifth by
-  hand, so `make signoff` has not yet run with the split in its rounds.
+- A `make signoff` of the present flow from a clean checkout. v3's fourth
+  and fifth ECO rounds ran by hand, v4's database has routing errors, and
+  the present ECO has run only as probes p5 and p6.
 - Setup at ss in v3: −0.048 ns on 2 endpoints (`zoom/lane[0].lane`'s
-  multiplier to its imaginary sum) after the fifth ECO round. `make
-  signoff` runs three rounds (`ECO_ROUNDS`), which left −0.024 ns and the
-  slow clock leaves.
+  multiplier to its imaginary sum) after the fifth ECO round, where release
+  1.0's run v1 had −0.010 ns on one. v4 met setup (+0.032 ns) on a database
+  with routing errors.
 - Transition in v3: 33 pins at ss (worst the input of a repeater that the
   first ECO round put on `bank_p0_write_data[60]`, 1.308 ns) and 1 at tt
   (0.7538 ns).
-- Global-route overflow: three routing cells one track over in v3 (none in
-  probe g1, the same placement with another tree; the tree step is not
-  repeatable, runs d1 and d2). Detailed routing cleared them.
+- Global-route overflow: three routing cells one track over in v3 and one
+  in v4's routed run (none in probe g1; the three have the same placement and
+  differ in the tree step, which is not repeatable, runs d1 and d2).
+  Detailed routing cleared them.
 - The outline: 4,739,384 µm² at 24.4% starting utilization against
   3,810,000 µm² at 45%. Three arrangements at the locked outline failed
   placement or overflowed global routing by about 110,000, and 24.4% is the
   smallest outline that global routing clears (runs f1 to f3, f1o, u30, u25,
   u20, a3; derivation in `doc/specification.rst`).
 - The clock-trunk report: 1,743 of 8,601 trunk segments in v3 leave met3 and
-  met4 beyond pin access, most within 8 µm of a pin of their net.
+  met4 beyond pin access (v1: 980 of 5,751; v4's routed run 814 of 5,633,
+  its third ECO round 1,167). Each ECO round routes the trunks again into a
+  finished layout, where met3 and met4 beside them are taken.
 - The cell count is 68,178 at synthesis in run v3 against about 38,000
   (full-precision complex multipliers, the peak search's power units and
   fast adders).
@@ -91,10 +113,9 @@ items that missed in v3. The flow orders the clock sinks by name, keeps the
 AHB-Lite pins 14 µm inside their column and routes met4 globally without a
 reserve. Each ECO round gives a second driver to a tree net whose buffer
 loads see more than 0.7 ns, splits a core clock leaf whose registers see
-more than 0.22 ns at ss behind a second driver among them (and then leaves
-the core clock's balance to the next round), removes a clock cell whose
-output net has lost its loads, keeps the platform's dont-use cells out and
-pads the tie cells before it legalizes.
+more than 0.22 ns at ss behind a second driver among them, removes a clock
+cell whose output net has lost its loads, keeps the platform's dont-use
+cells out and pads the tie cells before it legalizes.
 
 RTL freeze: the RTL was frozen at commit 463246e and changed once since, at
 commit c0f559d, for the hang that the `reset_arm` test shows. A later RTL
@@ -172,10 +193,10 @@ Icarus Verilog, Python 3 with numpy, the sky130A kit (`$PDK_ROOT`) and the
 | `make design-picture PICTURE_ODB=...` | the picture of a database: macros with their names, cells coloured by unit, channels |
 | `make finish` | the flow to GDS: clock tree, routing, fill and the final report |
 | `make clock-checks` | the clock-trunk report (layer and width of every trunk segment) and the core clock skew at each corner, on the routed database; each kind of trunk miss has its own key (`clock-trunks-unrouted`, `-rule`, `-layers`, `-width`) and passes on only while `signoff/pending` has a row for it, and a skew over 0.6 ns at either corner always fails |
-| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage on a copy of a routed run: with the run's extracted parasitics (or sign-off's own, at each corner, from `ECO_PARASITICS`), `flow/venosa_nta/eco.tcl` resizes slow clock gates, buffers slow clock nets among their sinks, gives a tree net with slow buffer loads a second driver beside the first, splits a core clock leaf with slow registers behind a second driver among them (the core clock is then not balanced in that round), repeats `test_mode`, buffers SRAM outputs over their capacitance limit, repairs transition and capacitance, balances the core clock again where its spread exceeds 0.5 ns, repairs setup and hold, and removes clock cells whose output net has lost its loads; nets that an edit touched take the placement estimate, the others keep the extraction; it then routes the changed nets, repairs antennas and refills, and the flow's final report and GDS follow |
+| `make eco RUN=new ECO_FROM=old` | the scripted ECO stage on a copy of a routed run: with the run's extracted parasitics (or sign-off's own, at each corner, from `ECO_PARASITICS`), `flow/venosa_nta/eco.tcl` resizes slow clock gates, buffers slow clock nets among their sinks, gives a tree net with slow buffer loads a second driver beside the first, splits a core clock leaf with slow registers behind a second driver among them, repeats `test_mode`, buffers SRAM outputs over their capacitance limit, repairs transition and capacitance, balances the core clock again where its spread exceeds 0.5 ns (leaving out the registers of the leaves split in the round, which the next round balances routed), repairs setup and hold, and removes clock cells whose output net has lost its loads; nets that an edit touched take the placement estimate, the others keep the extraction. It then routes the changed nets and every trunk net afresh: the trunks go through the incremental global route at the default width and get their double-width rule back for detailed routing, and the signal nets with a wire on met3 or met4 beside them (in a routing cell of the trunk's global route, on the same layer) are routed again with them; after each detailed route, a net whose wire has a path of a single point is routed again, at most three times, or the ECO stops. It repairs antennas and refills, and the flow's final report and GDS follow |
 | `make clock-checks-bad` | `make clock-checks` on two bad copies of the routed database (a trunk net without its rule, a register behind four delay cells), which must fail whatever trunk miss is listed |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift through every chain of a netlist, and its bad inputs |
-| `make signoff` | the whole flow from a clean run folder (`build/flow/routed`), then ECO rounds (`flow/venosa_nta/eco_rounds.sh`): each round runs sign-off's extraction of the run before it, times it at ss, tt and ff on that extraction (`flow/venosa_nta/eco_check.tcl`) and runs the ECO on it, until setup and hold are met, a round shrinks neither miss or fails, or `ECO_ROUNDS` (3) rounds have run; the best round becomes `build/flow/main` and each round is a line of `build/eco_rounds.txt`; then the hand-off views (log in `build/signoff/views.log`) beside `signoff run -j 8 --record` in both modes at every corner (it rewrites `runs/signoff.csv`), the views' comparison with the block and its bad input, and the project's own checks |
+| `make signoff` | the flow to GDS in `build/flow/routed`, kept from an earlier `make signoff` when `flow/venosa_nta/routed_inputs.sh` lists the same inputs as it did then (the committed files that the flow reads up to the filled database, the Makefile without its comments, the kit and flow files and the tools' versions; the list is `build/flow/routed/inputs.txt`), else routed afresh in a clean run folder; then ECO rounds (`flow/venosa_nta/eco_rounds.sh`): each round runs sign-off's extraction of the run before it, times it at ss, tt and ff on that extraction and measures the worst clock-pin transition at tt (`flow/venosa_nta/eco_check.tcl`), and runs the ECO on it, until setup and hold are met with no clock pin over 150 ps, a round shrinks none of the setup miss, the hold miss and those clock pins, a round fails, or `ECO_ROUNDS` (5) rounds have run; the round with the fewest such clock pins, and among those the least setup and hold miss, becomes `build/flow/main`, and each round is a line of `build/eco_rounds.txt`; then the hand-off views (log in `build/signoff/views.log`) beside `signoff run -j 8 --record` in both modes at every corner (it rewrites `runs/signoff.csv`), the views' comparison with the block and its bad input, and the project's own checks |
 | `make placement-check-bad` | the global placement divergence check (`flow/venosa_nta/placement_check.tcl`, which stops the flow) on the placer's lines of a diverged run, which it must fail; in CI |
 | `make cells` | the cell count at each lane count |
 | `make reset-crossing`, `make reset-crossing-bad` | the check that the core-in-reset status reaches the bus logic only through two `hclk` stages and the front-end-in-reset status reaches the capture only through two `clk_core` stages, and a top without them, which must fail both |
