@@ -34,8 +34,8 @@ or run that covers it.
        point (100 or 100.125), leaves a remainder at −21.6 dB whose peak at lag
        101 is reported as a second arrival.
      - high
-     - A three-point parabolic fit of the zoom magnitudes gives the lag to
-       1/64 sample, one more zoom pass evaluates :math:`c` there, and the
+     - A three-point parabolic fit of the zoom magnitudes gives the lag in
+       steps of 1/64 sample, one more zoom pass evaluates :math:`c` there, and the
        subtraction uses that lag. Budget with the extra pass: 22,700 cycles at
        two lanes (limit 25,000), 34,800 at one (limit 37,000).
      - Bench case ``single_fraction``: an arrival halfway between zoom points

@@ -7,6 +7,10 @@ of an ATSC 3.0 bootstrap, correlates it in the frequency domain with a reference
 that software loads, and then finds up to eight arrivals one at a time. Each
 arrival is located to 1/64 sample by zoom points 1/8 sample apart and a
 parabolic fit, and is subtracted from the cross-spectrum before the next search.
+A transmitter alone is located within 1/64 sample of its delay. The sidelobes of
+other transmitters move the peak of :math:`|c|` itself, so a lag can be further
+from its delay (about 0.04 sample for one 12 samples away at 0.9 of the
+amplitude).
 
 The block is one flat level, ``venosa_nta``, on sky130hd with nine
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports, registers and the bus
@@ -198,7 +202,7 @@ these steps.
    lane evaluates one :math:`\tau` per pass, so the zoom takes
    :math:`\lceil 16/\text{lanes} \rceil` passes.
 #. A three-point parabolic fit of :math:`|c|` around the best :math:`m` gives
-   the lag to 1/64 sample. One more pass evaluates :math:`c` at that lag, and a
+   the lag in steps of 1/64 sample. One more pass evaluates :math:`c` at that lag, and a
    sequential divider gives the amplitude :math:`a = c / E_R` in the scale
    below. The lag, amplitude, peak power, inverse exponent and the arrival's
    cycle count are stored as the arrival's result.

@@ -4,8 +4,8 @@ Venosa-NTA is the ATSC 3.0 bootstrap network timing analyzer of a broadcast
 site-monitor SoC. It captures the first 2,048-sample bootstrap symbol, stamps
 it against GPS time, correlates it with a stored reference in the frequency
 domain and reports when each of up to eight transmitters of a
-single-frequency network arrives, to 1/64 sample. It is one flat sky130hd
-block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
+single-frequency network arrives, in steps of 1/64 sample. It is one flat
+sky130hd block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core clock
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
