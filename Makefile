@@ -513,12 +513,16 @@ early: ci-flow
 # signoff/pending.
 #
 # flow/venosa_nta/eco_rounds.sh runs ECO rounds eco1, eco2 and so on, each on
-# sign-off's extraction of the one before, until setup and hold are met at
-# ss, tt and ff with no clock pin over 150 ps at tt, a round shrinks none of
-# the setup miss, the hold miss and the count of those clock pins, or
-# ECO_ROUNDS rounds have run. It links the round with the fewest such clock
-# pins, and among those the least setup and hold miss, as build/flow/main,
-# and writes one line per round to build/eco_rounds.txt.
+# sign-off's extraction of the one before. Rounds before ECO_AFRESH_FROM
+# (default 3) route the changed nets and every trunk again, with the signal
+# nets beside the trunks; from that round on, a round routes every signal
+# net afresh from its global route. Rounds go on until one routed afresh has
+# met setup and hold at ss, tt and ff with no clock pin over 150 ps at tt, a
+# round after the first routed afresh shrinks none of the setup miss, the
+# hold miss and the count of those clock pins, or ECO_ROUNDS rounds have
+# run. It links the round routed afresh with the fewest such clock pins, and
+# among those the least setup and hold miss, as build/flow/main, and writes
+# one line per round to build/eco_rounds.txt with the trunk report's figure.
 #
 # The routed run build/flow/routed is kept when flow/venosa_nta/routed_inputs.sh
 # lists the same inputs as when it was routed (build/flow/routed/inputs.txt):

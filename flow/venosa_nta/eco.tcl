@@ -348,7 +348,26 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 foreach net $routed_trunks {
     $net setNonDefaultRule $trunk_rule
 }
-eco_clear_corridors $routed_trunks
+
+# ECO_ROUTE=afresh routes every signal net afresh from its global route, as
+# the flow's detailed route does: a trunk routed into a finished layout still
+# finds met3 and met4 beside it taken, and the trunk segments off those
+# layers grow with each round (probe p7: the second ECO round of the routing
+# of commit 7e720ac, routed afresh, went from 1,395 to 960, with setup at ss
+# 0.045 ns worse and hold 0.015 ns better). Otherwise the signal nets beside
+# the trunks are routed again with them.
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "afresh"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: every signal net routed afresh, $destroyed of them had a wire"
+} else {
+    eco_clear_corridors $routed_trunks
+}
 
 # Started in a new session on a routed database, the detailed router has
 # lost a segment of trunk nets that it was not asked to route, and left a

@@ -5,6 +5,7 @@ set -euo pipefail
 
 start=${1:?usage: eco_rounds.sh ROUTED_RUN}
 rounds=${ECO_ROUNDS:-3}
+afresh_from=${ECO_AFRESH_FROM:-3}
 config=${SIGNOFF_CONFIG:-signoff/venosa_nta.toml}
 cpus=${CPUS:-0-7}
 flow_build=build/flow
@@ -20,6 +21,9 @@ fail() {
 
 if ! [[ $rounds =~ ^[1-9][0-9]*$ ]]; then
     fail "ECO_ROUNDS must be a whole number of rounds, not '$rounds'"
+fi
+if ! [[ $afresh_from =~ ^[1-9][0-9]*$ ]]; then
+    fail "ECO_AFRESH_FROM must be a round number, not '$afresh_from'"
 fi
 
 # Extract a run with sign-off, which reads the database through build/flow/main.
@@ -80,6 +84,24 @@ measure() {
     figures[$run,clock]="${BASH_REMATCH[1]} ${BASH_REMATCH[2]}"
 }
 
+# The trunk report's segments off met3 and met4 beyond pin access, on a
+# run's filled database, into trunks[run]
+declare -A trunks
+trunk_segments() {
+    local run=$1 lines
+    local log=$flow_build/$run/logs/sky130hd/venosa_nta/base/trunk_report.log
+    local pattern='^trunk report: [0-9]+ trunk nets, ([0-9]+) segments \([0-9]+ pin access on met1 and met2\), ([0-9]+) failing'
+    mkdir -p "$flow_build/$run/reports/trunks"
+    PROJECT_ROOT=$PWD FLOW_RESULTS=$PWD/$flow_build/$run/results/sky130hd/venosa_nta/base FLOW_ODB=6_1_fill.odb \
+        FLOW_REPORTS=$PWD/$flow_build/$run/reports/trunks \
+        taskset -c "$cpus" openroad -no_init -threads 1 -exit flow/venosa_nta/trunk_report.tcl > "$log" 2>&1 || true
+    lines=$(grep '^trunk report: [0-9]* trunk nets' "$log" || true)
+    if [[ $(grep -c . <<< "$lines") -ne 1 || ! $lines =~ $pattern ]]; then
+        fail "no trunk figure in $log: '$lines'"
+    fi
+    trunks[$run]="${BASH_REMATCH[2]} of ${BASH_REMATCH[1]}"
+}
+
 picoseconds() {
     local sign= value=$1
     if [[ $value == -* ]]; then
@@ -131,7 +153,7 @@ summary() {
         text+=" ${short_names[$corner]} $(nanoseconds "$setup")/$setup_failing $(nanoseconds "$hold")/$hold_failing $transition $capacitance"
     done
     read -r worst clock_over <<< "${figures[$run,clock]}"
-    text+=" clock ${worst}ps/$clock_over"
+    text+=" clock ${worst}ps/$clock_over trunk ${trunks[$run]}"
     echo "${text# }"
 }
 
@@ -140,67 +162,84 @@ mkdir -p build
 {
     echo "# ECO rounds, at most $rounds, timed on sign-off's extraction at ss, tt and ff"
     echo "# each corner: setup worst slack (ns)/failing endpoints, hold likewise, transition and capacitance pins;"
-    echo "# then the worst clock-pin transition at tt and the clock pins over 150 ps"
-    echo "# round input output | before | after | decision"
+    echo "# then the worst clock-pin transition at tt and the clock pins over 150 ps, and the trunk report's"
+    echo "# segments off met3 and met4 beyond pin access of all trunk segments"
+    echo "# rounds $afresh_from on route every signal net afresh, the earlier ones the nets beside the trunks"
+    echo "# round input output routing | before | after | decision"
 } > "$record"
 
 extract "$start"
 measure "$start"
+trunk_segments "$start"
 input=$start
 best=
+best_route=
 best_clock=
 best_miss=
 for ((round = 1; round <= rounds; round++)); do
     output=eco$round
-    echo "eco rounds: round $round of at most $rounds, $input to $output"
+    route=corridors
+    if ((round >= afresh_from)); then
+        route=afresh
+    fi
+    echo "eco rounds: round $round of at most $rounds, $input to $output, routed $route"
 
     # A round that stops with an error gains nothing: the best round so far
     # goes on. The detailed router stopped on an assertion in its guide
     # processing in the second round of run m7.
-    if ! make eco RUN="$output" ECO_FROM="$input" ECO_PARASITICS="build/signoff/$input/parasitics"; then
+    if ! ECO_ROUTE=$route make eco RUN="$output" ECO_FROM="$input" ECO_PARASITICS="build/signoff/$input/parasitics"; then
         [[ -n $best ]] || fail "round $round failed in make eco, and no earlier round can go on"
         decision="make eco failed (see $flow_build/$output/logs), $best goes on"
-        echo "$round $input $output | $(summary "$input") | - | $decision" >> "$record"
+        echo "$round $input $output $route | $(summary "$input") | - | $decision" >> "$record"
         echo "eco rounds: round $round: $decision"
         break
     fi
     extract "$output"
     measure "$output"
+    trunk_segments "$output"
 
     # The best round has the fewest clock pins over the transition limit,
     # and among those misses least in setup and hold together. The flow
-    # output is never one, since it lacks the ECO's other repairs.
+    # output is never one, since it lacks the ECO's other repairs. Once a
+    # round has routed afresh, only such rounds can be the best, since the
+    # others leave the trunks off met3 and met4 (probe p7).
     read -r setup_before hold_before clock_before <<< "$(misses "$input")"
     read -r setup_after hold_after clock_after <<< "$(misses "$output")"
-    if [[ -z $best ]] || ((clock_after < best_clock ||
-            (clock_after == best_clock && setup_after + hold_after < best_miss))); then
+    if [[ -z $best ]] || [[ $route == afresh && $best_route != afresh ]] ||
+            { [[ $route == "$best_route" ]] && ((clock_after < best_clock ||
+            (clock_after == best_clock && setup_after + hold_after < best_miss))); }; then
         best=$output
+        best_route=$route
         best_clock=$clock_after
         best_miss=$((setup_after + hold_after))
     fi
 
     # A round gains when it shrinks the setup or the hold miss or the clock
-    # pins over the transition limit.
+    # pins over the transition limit. Rounds go on until one routed afresh
+    # has run, and the first such round is not weighed against its input,
+    # which was routed the other way.
     change="setup miss $(nanoseconds "$setup_before") to $(nanoseconds "$setup_after") ns,"
     change+=" hold miss $(nanoseconds "$hold_before") to $(nanoseconds "$hold_after") ns,"
     change+=" clock pins over 150 ps $clock_before to $clock_after"
     last=1
-    if ((setup_after + hold_after + clock_after == 0)); then
+    if [[ $route != afresh ]] && ((afresh_from <= rounds)); then
+        decision="$change, next round (none routed afresh yet)"
+        last=0
+    elif ((setup_after + hold_after + clock_after == 0)); then
         decision="met at every corner"
-    elif ((setup_after < setup_before || hold_after < hold_before || clock_after < clock_before)); then
-        if ((round == rounds)); then
-            decision="$change, ECO_ROUNDS=$rounds reached"
-        else
-            decision="$change, next round"
-            last=0
-        fi
+    elif ((round == rounds)); then
+        decision="$change, ECO_ROUNDS=$rounds reached"
+    elif ((round == afresh_from || setup_after < setup_before || hold_after < hold_before ||
+            clock_after < clock_before)); then
+        decision="$change, next round"
+        last=0
     else
         decision="$change, no gain"
     fi
     if ((last)); then
         decision+=", $best goes on"
     fi
-    echo "$round $input $output | $(summary "$input") | $(summary "$output") | $decision" >> "$record"
+    echo "$round $input $output $route | $(summary "$input") | $(summary "$output") | $decision" >> "$record"
     echo "eco rounds: round $round: $decision"
     if ((last)); then
         break
