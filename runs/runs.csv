@@ -107,3 +107,7 @@ e2,2026-12-27,4450d50+,ECO round,-0.189,,-0.085,,,496494,"probe: e1 with the tru
 v4,2026-12-27,01c1d84,signed off after ECO round 3 (routing and DRC failed),0.032,0.000,0.082,136,2228,496494,"make signoff of 01c1d84 at 14 threads from 23:40, keeping the routed run of make signoff of 4450d50 (same inputs list; 1 routing cell one track over after the repairs, detailed routing 44,822 to 0); setup at ss -0.496 ns on the routed database, then -0.318/-0.174/+0.032/-0.035 ns after ECO rounds 1 to 4, hold met, then -0.090/-0.012/met/met; no leaf split (core clock spread over 0.5 ns in every round); SIGNOFF FAIL with 22 passed: routing and drc failed (2,225 met3 and 3 met4 spacing violations between signal nets and trunk wires kept from earlier rounds, which the detailed router reads back without their rule's width), clocks failed (199.57 ps at tt, 327 pins over 150 ps), electrical 41 pins at ss, slack met with a stale pending row; trunk report 1,167 of 6,721 (runs/v4_make_signoff.rst)"
 p5,2026-12-28,741317a+,ECO round,-0.046,,-0.150,,,496494,"probe: one ECO round on v4's eco3 splitting the slow core clock leaves and balancing the core clock with their registers left out (16 leaves, 27 delay cells); on its sign-off extraction clock pins 152.55 ps at tt with 12 over 150 ps (327 before), setup -0.046 ns at ss, hold -0.150/-0.113/-0.010 ns; trunk wires kept as in v4, sign-off not run (runs/v4_make_signoff.rst)"
 p6,2026-12-28,c44aa47,ECO round,-0.473,,-0.152,,0,496494,"probe: one ECO round of c44aa47 on v4's routed run: every trunk routed afresh at the default width in the incremental global route, with the 5,683 signal nets beside their global routes on met3 and met4; 16 leaves split with the core clock balanced around them; detailed routing 28,234 to 0; sign-off routing and DRC pass; trunk report 1,273 of 7,256; on its extraction clock pins 165.12 ps at tt with 8 over 150 ps, setup -0.473 ns at ss, hold -0.152/-0.088/-0.048 ns (runs/v4_make_signoff.rst)"
+n1,2026-12-28,7e720ac,ECO round 2 (cut at session end),-0.087,,-0.051,2,0,496494,"make signoff of 7e720ac at 15 threads from 03:36: routed run with 2 routing cells one track over after the repairs, detailed routing 46,880 to 0 in 13 iterations; routed setup -0.528 ns at ss, 325 clock pins over 150 ps, trunk report 921 of 5,570; two ECO rounds routing the nets beside the trunks: clock pins 325 to 0, setup -0.196 then -0.087 ns at ss, trunk report 1,395 of 7,429 after round 2; the session ended in round 3 (runs/v5_make_signoff.rst)"
+n2,2026-12-28,7e720ac,ECO round 2 (stopped),-0.053,,-0.076,,,496494,"make signoff of 7e720ac at 11 threads keeping n1's routed run; round 1 -0.215 ns, round 2 -0.053 ns at ss, hold -0.076 ns at ss; stopped in round 3 to free the cores for v5 (runs/v5_make_signoff.rst)"
+p7,2026-12-28,7e720ac+,ECO routing afresh,-0.132,,-0.036,,0,496494,"probe: n1's eco2 with every signal wire destroyed and routed afresh from its global routes, nothing edited (4 threads, about 55 min of detailed routing, 47,923 to 0); trunk report 960 of 6,313 (1,395 before); setup -0.132 ns at ss (-0.087 before), hold -0.036/0.000/+0.068 ns, 127 transition pins at ss (94 before) (runs/v5_make_signoff.rst)"
+v5,2026-12-28,97fdaeb,signed off after ECO round 4,0.056,0.000,0.118,2,0,496494,"make signoff ECO_ROUNDS=4 of 97fdaeb at 15 threads, keeping n1's routed run; rounds 1 and 2 route the nets beside the trunks, 3 and 4 every signal net afresh; setup at ss -0.528, -0.185, -0.053, -0.041, +0.056 ns, hold met after round 3; SIGNOFF FAIL with 25 passed on the stale pending row of v3's setup miss alone (slack passes without it), electrical open (102 pins at ss, 4 at tt), die area open; clocks pass (135.04 ps at tt); trunk report 1,044 of 6,441 (listed); model-compare PASS; scan shift PASS (runs/v5_make_signoff.rst)"

@@ -9,7 +9,7 @@ sky130hd block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core cl
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![The block after detailed routing and five ECO rounds, run v3 (commit f9c9988, ECO rounds 4 and 5 by the scripts of 829ebca): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v3_design.png)
+![The block after detailed routing and four ECO rounds, run v5 (commit 97fdaeb): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v5_design.png)
 
 ## Status
 
@@ -21,52 +21,29 @@ is armed while the front end is in reset, or in progress when it falls, ends
 with `LOST` (specification, Capture). The testbench's `reset_arm` test sweeps
 the reset across the ARM handshake and fails on the earlier RTL.
 
-The figures below come from run v3 (`runs/v3_make_signoff.rst`) unless
-another run is named: `make signoff` on a fresh clone of commit f9c9988,
-whose three ECO rounds brought setup at ss from −0.599 to −0.024 ns with
-hold met at every corner, followed by two more ECO rounds by the scripts of
-commit 829ebca on the same clone. Its first global route left three routing
-cells one track over (two at the south-west corner of `ref_mem0`, one beside
-the pass-through's east pins), and detailed routing ended without a
-violation. The third round's database failed sign-off's clock check at tt
-(335 clock pins over 150 ps, all on leaves of the gated result clocks). The
-fourth and fifth rounds split those leaves behind second drivers, and on the
-fifth round's database (eco6) `signoff run` passed 24 checks and left
-setup (−0.048 ns on 2 endpoints), transition (33 pins at ss, 1 at tt) and
-the die area open. Its clock check failed only on the two pending rows that
-still listed the third round's clock transition, and passed on its own run
-once they were removed. LVS, DRC, antennas, IR drop, power, routing,
-equivalence, gate-level simulation, crossings, bench, coverage and mutants
-passed, and so did the hand-off views' comparison with the block, the scan
-shift, the core clock skew and the four-state reset check. The clock-trunk
-report and the floorplan check's utilization fail and are listed. Beside
-release 1.0's run v1, v3 has the same kinds of miss, with setup 0.038 ns
-further short, fewer transition pins, and three routing cells over at the
-first global route where v1 had none.
-
-Run v4 (`runs/v4_make_signoff.rst`), `make signoff` of commit 01c1d84 on a
-fresh clone that kept the routed run of `make signoff` of 4450d50 (the same
-inputs), kept the trunks' wires between ECO rounds. Its third round met
-setup (+0.032 ns at ss) and hold at every corner, and its trunk report was
-1,167 of 6,721 segments off met3 and met4, but sign-off failed routing and
-DRC: 2,225 met3 and 3 met4 spacing errors between signal nets and trunk
-wires kept from earlier rounds, which the detailed router reads back
-without their rule's width and does not report. Its rule of splitting the
-slow clock leaves only where the core clock needed no balance never fired,
-so 327 clock pins stayed over 150 ps at tt. v4's database is not the
-present one, and its figures stand only in its record.
-
-The present ECO (commit c44aa47) routes every trunk afresh in each round,
-through the incremental global route at the default width, and routes the
-signal nets beside each trunk's global route on met3 and met4 again with it
-(probe p6, one round on v4's routed run: sign-off's routing and DRC checks
-pass, and the trunk report has 1,273 of 7,256 segments off met3 and met4,
-against 1,373 after v3's first round). It splits the slow core clock leaves
-in every round and balances the core clock in the same round with the split
-leaves' registers left out (probe p5: 327 clock pins over 150 ps at tt down
-to 12 in one round, with hold 0.150 ns short at ss on its extraction), and
-the rounds weigh the clock pins over 150 ps with setup and hold. No `make
-signoff` of it has run.
+The figures below come from run v5 (`runs/v5_make_signoff.rst`) unless
+another run is named: `make signoff ECO_ROUNDS=4` on a fresh clone of
+commit 97fdaeb, which kept the routed run of `make signoff` of 7e720ac (the
+same inputs). Its first global route left two routing cells one track over
+at the south-west corner of `ref_mem0`, and detailed routing ended without a
+violation. The first two ECO rounds route the changed nets and every trunk
+with the signal nets beside it; the third and fourth route every signal net
+afresh from its global route, so that the trunks are routed as in the flow.
+Setup at ss went from −0.528 ns on the routed run to +0.056 ns after the
+fourth round, with hold met at every corner and no clock pin over 150 ps at
+tt. On the fourth round's database (eco4) `signoff run` passed 25 checks,
+failed slack only on the pending row of run v3's setup miss (removed since:
+slack passes on the same database without it), and left transition (102
+pins at ss, 4 at tt) and the die area open. LVS, DRC, antennas, routing, IR
+drop, power, clocks, equivalence, gate-level simulation, crossings, bench,
+coverage and mutants passed, and so did the hand-off views' comparison with
+the block, the scan shift, the core clock skew and the four-state reset
+check. The clock-trunk report (1,044 of 6,441 segments off met3 and met4)
+and the floorplan check's utilization fail and are listed. Beside release
+1.0's run v1, v5 meets setup where v1 missed by 0.010 ns, and has more
+transition pins (102 at ss against 89, 4 at tt against 2), 64 more trunk
+segments off met3 and met4 (1,044 against 980), and two routing cells over
+at the first global route where v1 had none.
 
 Release 1.0 is the commit tagged `v1.0`, with the earlier RTL, and run v1
 (`runs/v1_release.rst`) is its layout: SIGNOFF FAIL with 25 checks passed,
@@ -76,32 +53,27 @@ at tt, and the die area listed.
 Open, each with its cause in `signoff/pending` where sign-off or one of the
 project's checks measures it:
 
-- A `make signoff` of the present flow from a clean checkout. v3's fourth
-  and fifth ECO rounds ran by hand, v4's database has routing errors, and
-  the present ECO has run only as probes p5 and p6.
-- Setup at ss in v3: −0.048 ns on 2 endpoints (`zoom/lane[0].lane`'s
-  multiplier to its imaginary sum) after the fifth ECO round, where release
-  1.0's run v1 had −0.010 ns on one. v4 met setup (+0.032 ns) on a database
-  with routing errors.
-- Transition in v3: 33 pins at ss (worst the input of a repeater that the
-  first ECO round put on `bank_p0_write_data[60]`, 1.308 ns) and 1 at tt
-  (0.7538 ns).
-- Global-route overflow: three routing cells one track over in v3 and one
-  in v4's routed run (none in probe g1; the three have the same placement and
-  differ in the tree step, which is not repeatable, runs d1 and d2).
-  Detailed routing cleared them.
+- The clock-trunk report: 1,044 of 6,441 trunk segments leave met3 and met4
+  beyond pin access, against 980 in run v1. The routed run's trunk nets
+  carry 924 (921 when routed), the 187 nets that the ECO rounds added
+  between delay cells of the balance and split leaves 120. Routing afresh
+  varies the figure by about 10% (1,117 after the third round).
+- Transition: 102 pins at ss and 4 at tt (worst the scan data input of
+  `xspec/reference_imag[4]`, 1.558 ns at ss), against 89 and 2 in run v1.
+  The rounds routed afresh move every net after the repairs that read the
+  earlier routing.
+- Global-route overflow: two routing cells one track over at the first
+  global route (none in probe g1 on the same placement; the tree step is not
+  repeatable, runs d1 and d2). Detailed routing cleared them.
 - The outline: 4,739,384 µm² at 24.4% starting utilization against
   3,810,000 µm² at 45%. Three arrangements at the locked outline failed
   placement or overflowed global routing by about 110,000, and 24.4% is the
   smallest outline that global routing clears (runs f1 to f3, f1o, u30, u25,
   u20, a3; derivation in `doc/specification.rst`).
-- The clock-trunk report: 1,743 of 8,601 trunk segments in v3 leave met3 and
-  met4 beyond pin access (v1: 980 of 5,751; v4's routed run 814 of 5,633,
-  its third ECO round 1,167). Each ECO round routes the trunks again into a
-  finished layout, where met3 and met4 beside them are taken.
-- The cell count is 68,178 at synthesis in run v3 against about 38,000
-  (full-precision complex multipliers, the peak search's power units and
-  fast adders).
+- The cell count is 68,178 at synthesis against about 38,000 (full-precision
+  complex multipliers, the peak search's power units and fast adders).
+- `make signoff` used `ECO_ROUNDS=4` on the command line, to finish within
+  the session; the Makefile's default is 5.
 
 Since release 1.0 the project's own checks fail on every item but a listed
 one: the floorplan check, the trunk report and the skew check give each
@@ -109,7 +81,7 @@ failing item its own key, a failing check passes on only while
 `signoff/pending` lists every key it failed on, and a skew over 0.6 ns fails
 whatever is listed. The timing-model comparison fails unless each view
 matches the block as signed off, and the pending rows of sign-off name the
-items that missed in v3. The flow orders the clock sinks by name, keeps the
+items that missed in v5. The flow orders the clock sinks by name, keeps the
 AHB-Lite pins 14 µm inside their column and routes met4 globally without a
 reserve. Each ECO round gives a second driver to a tree net whose buffer
 loads see more than 0.7 ns, splits a core clock leaf whose registers see
@@ -125,31 +97,31 @@ change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 069eb20; the same in run v3 |
-| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 069eb20; the same in run v3 |
-| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v3 |
-| size | about 38,000 cells | 68,178 cells at synthesis (miss); sign-off's own limit (65,223 logic cells against 114,000) passes | sign-off `size`, run v3 |
+| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 069eb20; the same in run v5 |
+| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 069eb20; the same in run v5 |
+| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v5 |
+| size | about 38,000 cells | 68,178 cells at synthesis (miss); sign-off's own limit (65,223 logic cells against 114,000) passes | sign-off `size`, run v5 |
 | bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 17.5 s of RTL simulation, of which `reset_arm` 2.5 s | sign-off `bench`, CI of 069eb20 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 069eb20 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 069eb20 |
-| core clock setup, ss with derates | WNS at least 0 | −0.048 ns on 2 of 18,122 endpoints, `zoom/lane[0].lane/multiplier/product_imag[0]` to `zoom/lane[0].lane/sum_imag[43]` (miss); −0.599 ns before the ECO rounds, −0.024 ns after the third; −0.010 ns in run v1 | sign-off `slack`, run v3, ECO round 5 |
-| hold, every corner | WNS at least 0 | +0.343 ns at ss, +0.171 ns at tt, +0.118 ns at ff | sign-off `slack`, run v3, ECO round 5 |
-| transition and capacitance | Liberty's and the grade's limits | 33 pins over 0.75 ns at ss, 1 at tt, none at ff (worst `slew_repeater13346/A` 1.308 ns at ss, `wire10548/A` 0.7538 ns at tt) (miss); no capacitance pin; every port buffered; 1,288 pins at ss before the ECO rounds | sign-off `electrical`, run v3, ECO round 5 |
-| clock transition | 150 ps at tt | 137.02 ps at `sequencer/result[6].amplitude[19]`, 0 of 8,087 clock pins over; 196.45 ps and 335 pins after the third round | sign-off `clocks`, run v3, ECO round 5 |
-| port register skew | 0.5 ns | 0.201 ns on `clk_demod` (314 port registers), 0.073 ns on `clk_core`, 0.141 ns on `hclk` (limit 0.6 ns), at ss | sign-off `clocks`, run v3, ECO round 5 |
-| global-route overflow | 0 | 3 routing cells one track over at the first global route (miss), none after detailed routing; 0 in probe g1 on the same placement | flow log, run v3 |
-| detailed routing | no violation | none (44,086 after the first iteration, 0 after the fifteenth and after the antenna rounds and each ECO round) | sign-off `routing` and `drc`, run v3, ECO round 5 |
-| antennas | none | none | sign-off `antenna`, run v3, ECO round 5 |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v3, ECO round 5 |
-| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v3, ECO round 5 |
-| power | no limit | 157.53 mW at the workload's activity (SRAMs 93.85 mW, clock network 22.27 mW) | sign-off `power`, run v3, ECO round 5 |
-| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run v3; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
-| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v3, ECO round 5 |
-| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v3, ECO round 5 |
-| core clock skew | 0.6 ns | 0.412 ns at ss, 0.178 ns at ff | `make clock-checks`, run v3, ECO round 5 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 1,743 of 8,601 segments off met3 and met4 beyond pin access, after the ECO rounds routed every trunk again (miss); every trunk net has the rule | `make clock-checks`, run v3, ECO round 5 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v3, ECO round 5 |
-| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by derates, extraction or the single output table, none by the model itself; an underated view fails | `make model-compare` and `model-compare-bad`, run v3, ECO round 5 |
+| core clock setup, ss with derates | WNS at least 0 | +0.056 ns (met), worst `zoom/isqrt/busy` to `zoom/isqrt/pending[25]`; −0.528 ns before the ECO rounds; −0.010 ns in run v1 | sign-off `slack`, run v5, ECO round 4 |
+| hold, every corner | WNS at least 0 | +0.231 ns at ss, +0.127 ns at tt, +0.118 ns at ff | sign-off `slack`, run v5, ECO round 4 |
+| transition and capacitance | Liberty's and the grade's limits | 102 pins over 0.75 ns at ss, 4 at tt, none at ff (worst `xspec/reference_imag[4]` scan data input, 1.558 ns at ss and 0.933 ns at tt) (miss); no capacitance pin; every port buffered; 1,269 pins at ss before the ECO rounds | sign-off `electrical`, run v5, ECO round 4 |
+| clock transition | 150 ps at tt | 135.04 ps at `sequencer/result[4].amplitude[30]`, 0 of 8,087 clock pins over; 191.58 ps and 325 pins before the ECO rounds | sign-off `clocks`, run v5, ECO round 4 |
+| port register skew | 0.5 ns | 0.166 ns on `clk_demod` (314 port registers), 0.112 ns on `clk_core`, 0.145 ns on `hclk` (limit 0.6 ns), at ss | sign-off `clocks`, run v5, ECO round 4 |
+| global-route overflow | 0 | 2 routing cells one track over at the first global route (miss), none after detailed routing; 0 in probe g1 on the same placement | flow log, run v5 (routed run of `make signoff` of 7e720ac) |
+| detailed routing | no violation | none (46,880 after the first iteration, 0 after the thirteenth and after the antenna rounds and each ECO round) | sign-off `routing` and `drc`, run v5, ECO round 4 |
+| antennas | none | none | sign-off `antenna`, run v5, ECO round 4 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v5, ECO round 4 |
+| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v5, ECO round 4 |
+| power | no limit | 157.09 mW at the workload's activity (SRAMs 93.85 mW, clock network 22.00 mW) | sign-off `power`, run v5, ECO round 4 |
+| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run v5; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
+| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v5, ECO round 4 |
+| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v5, ECO round 4 |
+| core clock skew | 0.6 ns | 0.440 ns at ss, 0.211 ns at ff | `make clock-checks`, run v5, ECO round 4 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 1,044 of 6,441 segments off met3 and met4 beyond pin access (miss; 980 in run v1); 1,420 after the second ECO round, before the rounds routed afresh; every trunk net has the rule | `make clock-checks`, run v5, ECO round 4 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v5, ECO round 4 |
+| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by the single output table, none by the model itself; an underated view fails | `make model-compare` and `model-compare-bad`, run v5, ECO round 4 |
 | reset crossings into `hclk` and `clk_core` | none unsynchronized | pass; the bypassed top fails both | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
