@@ -256,6 +256,10 @@ report_checks -path_delay min -digits 3
 
 puts "eco: [eco_remove_unloaded_clock_cells] clock cells without a load removed"
 
+# The balance's delay cells are laid beside what they drive before the other
+# cells are legalized round them, and keep those places.
+set packed_insts [eco_pack_balance_chains 40 4]
+
 # Legalize only what changed: every other placed cell is locked meanwhile,
 # except the tie cells, which may have to move for their padding. The padding
 # must be set before this legalization, or the check after the fill fails on
@@ -290,6 +294,7 @@ dict for {name location} $locations {
     }
 }
 puts "eco: $moved tie cells moved"
+lappend changed_insts {*}$packed_insts
 check_placement -verbose
 
 # route the nets whose pins changed or moved

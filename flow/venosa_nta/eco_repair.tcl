@@ -653,3 +653,229 @@ proc eco_corridor_nets {trunks} {
     }
     return $found
 }
+
+
+# Delay cells of the clock balance, laid end to end beside what they drive.
+# The balance puts each delay cell at its branch's clock input, and the
+# legalizer spreads a chain of them round that point, so that the nets between
+# them run several um on met1 and met2, which the trunk report counts off
+# met3 and met4 (run v5: the 63 of 320 balance nets whose cells stood 6 um or
+# more apart carried 121 of its 1,044 such segments; the 134 between abutting
+# cells, 6). Each chain goes into the free sites nearest its load, within
+# reach um and row_reach rows, its last cell's output beside the load's
+# input and each cell's output beside the next one's input; a cell that finds
+# no free site stays where it is. Antenna diodes on the chain's nets go with
+# the old wires, since the nets are then a few um long. Returns the moved
+# cells.
+proc eco_pack_balance_chains {reach row_reach} {
+    global eco_rows eco_occupied eco_row_height
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($reach * $dbu)}]
+
+    # rows by their lower edge: x range, site width, orientation
+    array unset eco_rows
+    array unset eco_occupied
+    set site_width 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [$row getSite]
+        set eco_row_height [$site getHeight]
+        set site_width [$site getWidth]
+        lappend eco_rows([$box yMin]) [list [$box xMin] [$box xMax] $site_width [$row getOrient]]
+    }
+
+    # the chains: a delay cell whose output drives only another delay cell
+    # (and diodes) is that cell's predecessor
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match clock_balance_* [$inst getName]]} {
+            dict set members [$inst getName] $inst
+        }
+    }
+    set next [dict create]
+    set load_pin [dict create]
+    set diodes [dict create]
+    dict for {name inst} $members {
+        set loads {}
+        foreach iterm [eco_loads [[$inst findITerm X] getNet]] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                dict lappend diodes $name [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1} {
+            dict set load_pin $name [lindex $loads 0]
+            dict set next $name [[[lindex $loads 0] getInst] getName]
+        }
+    }
+    set previous [dict create]
+    dict for {name load} $next {
+        if {[dict exists $members $load]} {
+            dict set previous $load $name
+        }
+    }
+    set chains {}
+    set moving [dict create]
+    dict for {name load} $next {
+        if {[dict exists $members $load]
+                || [[[[dict get $load_pin $name] getInst] getMaster] getHeight] != $eco_row_height} {
+            continue
+        }
+        set chain [list $name]
+        while {[dict exists $previous [lindex $chain end]]} {
+            lappend chain [dict get $previous [lindex $chain end]]
+        }
+        lappend chains $chain
+        foreach member $chain {
+            dict set moving $member 1
+        }
+    }
+
+    # occupied x ranges of every row without the chains' cells: a tie cell
+    # keeps its padding site on each side, and hard blockages count
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? $site_width : 0}]
+        eco_occupy [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            eco_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+
+    # A chain goes whole into one free stretch when one lies within four
+    # rows' height of its load's input, else cell by cell.
+    set moved {}
+    set removed_diodes 0
+    foreach chain $chains {
+        lassign [[dict get $load_pin [lindex $chain 0]] getAvgXY] found x y
+        if {!$found} {
+            continue
+        }
+        set total 0
+        foreach name $chain {
+            incr total [[[dict get $members $name] getMaster] getWidth]
+        }
+        set stretch [eco_free_site $x $y $total $reach $row_reach]
+        if {[llength $stretch] && [lindex $stretch 0] <= 4 * $eco_row_height} {
+            lassign $stretch cost left row_y orientation
+            set right [expr {$left + $total}]
+            foreach name $chain {
+                set inst [dict get $members $name]
+                set right [expr {$right - [[$inst getMaster] getWidth]}]
+                eco_place_packed $inst $right $row_y $orientation
+                lappend moved $inst
+            }
+        } else {
+            foreach name $chain {
+                set inst [dict get $members $name]
+                set site [eco_free_site $x $y [[$inst getMaster] getWidth] $reach $row_reach]
+                if {![llength $site]} {
+                    puts "eco: no free site within reach for $name, left where it is"
+                    break
+                }
+                lassign $site cost left row_y orientation
+                eco_place_packed $inst $left $row_y $orientation
+                lappend moved $inst
+                lassign [[$inst findITerm A] getAvgXY] found x y
+                if {!$found} {
+                    break
+                }
+            }
+        }
+    }
+    foreach inst $moved {
+        set name [$inst getName]
+        if {[dict exists $diodes $name]} {
+            foreach diode [dict get $diodes $name] {
+                odb::dbInst_destroy $diode
+                incr removed_diodes
+            }
+        }
+    }
+    puts "eco: [llength $moved] delay cells of [llength $chains] balance chains laid beside their loads,\
+        $removed_diodes diodes removed"
+    return $moved
+}
+
+# place a cell of a chain and mark its sites taken
+proc eco_place_packed {inst x row_y orientation} {
+    global eco_occupied
+    $inst setOrient $orientation
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus PLACED
+    lappend eco_occupied($row_y) [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+}
+
+# mark a box as taken in every row it covers
+proc eco_occupy {x0 y0 x1 y1} {
+    global eco_rows eco_occupied eco_row_height
+    if {$y1 - $y0 == $eco_row_height && [info exists eco_rows($y0)]} {
+        lappend eco_occupied($y0) [list $x0 $x1]
+        return
+    }
+    foreach row_y [array names eco_rows] {
+        if {$row_y + $eco_row_height > $y0 && $row_y < $y1} {
+            lappend eco_occupied($row_y) [list $x0 $x1]
+        }
+    }
+}
+
+# The free place nearest a point (x, y) for a cell of a width, with its right
+# edge at x where it fits, on the site grid, within reach in x and row_reach
+# rows: {cost x row_y orientation}, or {} when there is none.
+proc eco_free_site {x y width reach row_reach} {
+    global eco_rows eco_occupied eco_row_height
+    set best {}
+    set base [expr {$y - ($y % $eco_row_height)}]
+    for {set step -$row_reach} {$step <= $row_reach} {incr step} {
+        set row_y [expr {$base + $step * $eco_row_height}]
+        if {![info exists eco_rows($row_y)]} {
+            continue
+        }
+        set taken {}
+        if {[info exists eco_occupied($row_y)]} {
+            foreach range $eco_occupied($row_y) {
+                lassign $range a b
+                if {$b > $x - $reach - $width && $a < $x + $reach} {
+                    lappend taken $range
+                }
+            }
+        }
+        set taken [lsort -integer -index 0 $taken]
+        foreach segment $eco_rows($row_y) {
+            lassign $segment row_x0 row_x1 site orientation
+            set start [expr {max($row_x0, $x - $reach - $width)}]
+            set limit [expr {min($row_x1, $x + $reach)}]
+            foreach range [concat $taken [list [list $limit $limit]]] {
+                lassign $range a b
+                set gap_end [expr {min($a, $limit)}]
+                if {$gap_end - $start >= $width} {
+                    set left [expr {max($start, min($x - $width, $gap_end - $width))}]
+                    set left [expr {$row_x0 + (($left - $row_x0 + $site - 1) / $site) * $site}]
+                    if {$left + $width > $gap_end} {
+                        set left [expr {$row_x0 + (($gap_end - $width - $row_x0) / $site) * $site}]
+                    }
+                    if {$left >= $start} {
+                        set cost [expr {abs($left + $width - $x) + abs($row_y + $eco_row_height / 2 - $y)}]
+                        if {![llength $best] || $cost < [lindex $best 0]} {
+                            set best [list $cost $left $row_y $orientation]
+                        }
+                    }
+                }
+                set start [expr {max($start, $b)}]
+                if {$start >= $limit} {
+                    break
+                }
+            }
+        }
+    }
+    return $best
+}
