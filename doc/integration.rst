@@ -8,18 +8,19 @@ eight scan chains. The ports, registers and bus behaviour are described in
 *Venosa-NTA interface*, and the function, clocks and floorplan in
 *Venosa-NTA specification*.
 
-Every figure in these notes that comes from a layout is from run v5 unless
-another run is named. Run v5 is ``make signoff ECO_ROUNDS=4`` of commit
-97fdaeb on a fresh clone, with the present RTL, outline and pin places. Its
-final database is that of the fourth ECO round (eco4), and its figures are
+Every figure in these notes that comes from a layout is from run v6 unless
+another run is named. Run v6 is ``make signoff`` of commit d682f45 on a fresh
+clone, with the present RTL, outline and pin places. Its final database is
+that of the fifth ECO round (eco5), and its figures are
 those of that database or of the hand-off views that ``make views`` wrote
 from it.
 The outline is 3,014.3 × 1,572.3 µm (aspect ratio 1.92, 24.4% starting
 utilization).
 
-Sign-off of run v5 did not pass. Setup and hold are met at every corner,
-but 102 pins are over the 0.75 ns transition limit at ss and 4 at tt, and
-the die area is over its goal.
+Sign-off of run v6 did not pass. Setup misses by 0.038 ns at ss on two
+endpoints, hold is met at every corner, 44 pins are over the 0.75 ns
+transition limit at ss (none at tt or ff), and the die area is over its
+goal.
 
 Outline and pins
 ----------------
@@ -114,7 +115,7 @@ continue them. The IR drop below assumes that every strap is held at the
 supply, and a strap left unconnected puts its current on its neighbours.
 
 The chip allows 3% static IR drop per rail. Sign-off's static analysis of
-run v5, at a block power of 157.09 mW, found a worst drop inside the block of
+run v6, at a block power of 157.31 mW, found a worst drop inside the block of
 0.943 mV (0.05%) on ``VDD`` and 0.905 mV (0.05%) on ``VSS``, which takes about
 1.7% of the chip's budget on each rail. The rest is yours for the chip grid
 and package. These figures are estimates, because the power of each SRAM is
@@ -171,7 +172,7 @@ arrival takes the early derate and the latest the late one, so the spread is
 wider than the block's skew. The ``clk_core`` figures are estimates, because
 the SRAM clock pins load that tree with their typical-view capacitance.
 
-.. list-table:: Insertion delay of run v5 with the grade's derates, earliest to latest (ns)
+.. list-table:: Insertion delay of run v6 with the grade's derates, earliest to latest (ns)
    :header-rows: 1
 
    * - Clock
@@ -179,17 +180,17 @@ the SRAM clock pins load that tree with their typical-view capacitance.
      - tt
      - ff
    * - ``clk_core``
-     - 4.864 to 6.181
-     - 2.649 to 3.432
-     - 1.729 to 2.200
+     - 5.055 to 6.436
+     - 2.767 to 3.564
+     - 1.810 to 2.296
    * - ``clk_demod``
-     - 3.057 to 3.938
-     - 1.718 to 2.207
-     - 1.131 to 1.409
+     - 3.825 to 4.761
+     - 2.127 to 2.653
+     - 1.397 to 1.699
    * - ``hclk``
-     - 0.767 to 1.208
-     - 0.438 to 0.690
-     - 0.300 to 0.455
+     - 0.767 to 1.205
+     - 0.437 to 0.688
+     - 0.300 to 0.454
 
 Port budgets
 ------------
@@ -334,7 +335,7 @@ nearest its ``scan_out`` pin, so their lengths come from the layout.
      - Clock
      - Input
      - Output
-     - Length in run v5 (flip-flops)
+     - Length in run v6 (flip-flops)
    * - 0 to 5
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[5]``
@@ -507,7 +508,7 @@ and no met5 fill. The views' own check found every fill shape at or above its
 layer's minimum area and at least the layer's minimum spacing from other
 metal and other fill, and no met5 shape outside the supply straps.
 
-.. list-table:: Metal density of run v5's GDS
+.. list-table:: Metal density of run v6's GDS
    :header-rows: 1
 
    * - Layer
@@ -526,8 +527,8 @@ metal and other fill, and no met5 shape outside the supply straps.
      - 10.4%
      - 15.7%
 
-The clock-trunk report of run v5 is not clean. 1,044 of its 6,441 trunk
-segments, on its 547 trunk nets, run on met1 or met2 beyond pin access
+The clock-trunk report of run v6 is not clean. 838 of its 6,232 trunk
+segments, on its 607 trunk nets, run on met1 or met2 beyond pin access
 instead of on met3 and met4 at double width. Every trunk net has the
 double-width rule.
 
@@ -595,14 +596,14 @@ model-compare-bad`` runs it on two copies of the typical view, which it must
 fail on: one with a setup arc shifted and a hold arc removed, and one with the
 grade's derates taken out of every compared arc.
 
-The views of run v5 were compared with ``make model-compare RUN=main
+The views of run v6 were compared with ``make model-compare RUN=main
 COMPARE_SIGNOFF=build/signoff/full`` in its ``make signoff``. They match the
 block as signed off to 0.1 ps rms at ss and 0.0 ps rms at tt and ff, so
 neither derates nor extraction are missing from them. The table below gives
 the largest differences in the comparison table that this command wrote
 beside the views.
 
-.. list-table:: Largest difference of run v5's views, model less block as signed off (ns)
+.. list-table:: Largest difference of run v6's views, model less block as signed off (ns)
    :header-rows: 1
 
    * - Quantity
@@ -622,9 +623,9 @@ beside the views.
      - 0.000
      - 0.000
    * - clock to output, earliest
-     - +1.100 (``pt_out[139]``)
-     - +0.599 (``pt_out[139]``)
-     - +0.266 (``pt_out[139]``)
+     - +1.277 (``pt_out[139]``)
+     - +0.696 (``pt_out[139]``)
+     - +0.315 (``pt_out[139]``)
    * - insertion delay, earliest and latest
      - 0.000
      - 0.000

@@ -111,3 +111,6 @@ n1,2026-12-28,7e720ac,ECO round 2 (cut at session end),-0.087,,-0.051,2,0,496494
 n2,2026-12-28,7e720ac,ECO round 2 (stopped),-0.053,,-0.076,,,496494,"make signoff of 7e720ac at 11 threads keeping n1's routed run; round 1 -0.215 ns, round 2 -0.053 ns at ss, hold -0.076 ns at ss; stopped in round 3 to free the cores for v5 (runs/v5_make_signoff.rst)"
 p7,2026-12-28,7e720ac+,ECO routing afresh,-0.132,,-0.036,,0,496494,"probe: n1's eco2 with every signal wire destroyed and routed afresh from its global routes, nothing edited (4 threads, about 55 min of detailed routing, 47,923 to 0); trunk report 960 of 6,313 (1,395 before); setup -0.132 ns at ss (-0.087 before), hold -0.036/0.000/+0.068 ns, 127 transition pins at ss (94 before) (runs/v5_make_signoff.rst)"
 v5,2026-12-28,97fdaeb,signed off after ECO round 4,0.056,0.000,0.118,2,0,496494,"make signoff ECO_ROUNDS=4 of 97fdaeb at 15 threads, keeping n1's routed run; rounds 1 and 2 route the nets beside the trunks, 3 and 4 every signal net afresh; setup at ss -0.528, -0.185, -0.053, -0.041, +0.056 ns, hold met after round 3; SIGNOFF FAIL with 25 passed on the stale pending row of v3's setup miss alone (slack passes without it), electrical open (102 pins at ss, 4 at tt), die area open; clocks pass (135.04 ps at tt); trunk report 1,044 of 6,441 (listed); model-compare PASS; scan shift PASS (runs/v5_make_signoff.rst)"
+q0,2026-12-28,97fdaeb,ECO routing afresh,,,,,0,496494,"probe: run v5's eco4 with every signal wire destroyed and routed afresh from its global routes, nothing edited (7 threads, run p7's script): trunk report 1,033 of 6,407, 182 of them on the balance's nets (runs/v6_make_signoff.rst)"
+q1,2026-12-28,d682f45,ECO round,,,,,0,496494,"probe: one ECO round routed afresh of d682f45 on run v5's eco4 (8 threads): 308 delay cells of 127 balance chains laid beside their loads, none moved by the legalizer; trunk report 912 of 6,259, 59 on the balance's nets; timing not measured (runs/v6_make_signoff.rst)"
+v6,2026-12-28,d682f45,signed off after ECO round 5,-0.038,-0.063,0.117,2,0,496494,"make signoff of d682f45 at 15 threads, keeping n1's routed run, the Makefile's five rounds; rounds 1 and 2 route the nets beside the trunks, 3 to 5 every signal net afresh, each lays the balance's delay chains beside their loads; setup at ss -0.528, -0.100, -0.094, -0.097, -0.059, -0.038 ns (2 endpoints), hold met after round 4; trunk report 1,356, 1,306, 954, 894, 838 of 6,232 (listed; v1 980); SIGNOFF FAIL with 25 passed: slack on the setup miss, electrical on two stale tt rows (removed), transition 44 pins at ss and none at tt, die area open; clocks pass (134.02 ps at tt); model-compare PASS; skew 0.349/0.198 ns (runs/v6_make_signoff.rst)"

@@ -9,7 +9,7 @@ sky130hd block, `venosa_nta`, with nine 512x32 SRAM macros, a 79.872 MHz core cl
 under a long-life grade, two more asynchronous clocks, a 140-bit pass-through
 and an AHB-Lite slave.
 
-![The block after detailed routing and four ECO rounds, run v5 (commit 97fdaeb): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v5_design.png)
+![The block after detailed routing and five ECO rounds, run v6 (commit d682f45): macros with their names, cells coloured by unit (engine red, peak search orange, zoom blue, cross-spectrum green, sequencer purple, pass-through magenta, front end brown, FIFO olive, clock tree black, repair buffers grey), channels yellow](runs/v6_design.png)
 
 ## Status
 
@@ -21,29 +21,31 @@ is armed while the front end is in reset, or in progress when it falls, ends
 with `LOST` (specification, Capture). The testbench's `reset_arm` test sweeps
 the reset across the ARM handshake and fails on the earlier RTL.
 
-The figures below come from run v5 (`runs/v5_make_signoff.rst`) unless
-another run is named: `make signoff ECO_ROUNDS=4` on a fresh clone of
-commit 97fdaeb, which kept the routed run of `make signoff` of 7e720ac (the
-same inputs). Its first global route left two routing cells one track over
-at the south-west corner of `ref_mem0`, and detailed routing ended without a
-violation. The first two ECO rounds route the changed nets and every trunk
-with the signal nets beside it; the third and fourth route every signal net
-afresh from its global route, so that the trunks are routed as in the flow.
-Setup at ss went from −0.528 ns on the routed run to +0.056 ns after the
-fourth round, with hold met at every corner and no clock pin over 150 ps at
-tt. On the fourth round's database (eco4) `signoff run` passed 25 checks,
-failed slack only on the pending row of run v3's setup miss (removed since:
-slack passes on the same database without it), and left transition (102
-pins at ss, 4 at tt) and the die area open. LVS, DRC, antennas, routing, IR
-drop, power, clocks, equivalence, gate-level simulation, crossings, bench,
-coverage and mutants passed, and so did the hand-off views' comparison with
-the block, the scan shift, the core clock skew and the four-state reset
-check. The clock-trunk report (1,044 of 6,441 segments off met3 and met4)
-and the floorplan check's utilization fail and are listed. Beside release
-1.0's run v1, v5 meets setup where v1 missed by 0.010 ns, and has more
-transition pins (102 at ss against 89, 4 at tt against 2), 64 more trunk
-segments off met3 and met4 (1,044 against 980), and two routing cells over
-at the first global route where v1 had none.
+The figures below come from run v6 (`runs/v6_make_signoff.rst`) unless
+another run is named: `make signoff` on a fresh clone of commit d682f45,
+which kept the routed run of `make signoff` of 7e720ac (the same inputs). Its
+first global route left two routing cells one track over at the south-west
+corner of `ref_mem0`, and detailed routing ended without a violation. The
+first two ECO rounds route the changed nets and every trunk with the signal
+nets beside it; the third to fifth route every signal net afresh from its
+global route, so that the trunks are routed as in the flow. Each round lays
+the clock balance's delay chains end to end beside what they drive. Setup at
+ss went from −0.528 ns on the routed run to −0.038 ns on two endpoints after
+the fifth round, the Makefile's last, with hold met at every corner and no
+clock pin over 150 ps at tt. On the fifth round's database (eco5) `signoff
+run` passed 25 checks, failed slack on the setup miss (listed since) and
+electrical on two rows for tt that nothing failed under (removed since), and
+left transition at ss (44 pins) and the die area open. LVS, DRC,
+antennas, routing, IR drop, power, clocks, equivalence, gate-level
+simulation, crossings, bench, coverage and mutants passed, and so did the
+hand-off views' comparison with the block, the scan shift, the core clock
+skew and the four-state reset check. The clock-trunk report (838 of 6,232
+segments off met3 and met4) and the floorplan check's utilization fail and
+are listed. Beside release 1.0's run v1, v6 has fewer trunk segments off
+met3 and met4 (838 against 980) and fewer transition pins (44 at ss and none
+at tt, against 89 and 2), misses setup by more (−0.038 ns on two endpoints
+against −0.010 ns on one), and has two routing cells over at the first
+global route where v1 had none.
 
 Release 1.0 is the commit tagged `v1.0`, with the earlier RTL, and run v1
 (`runs/v1_release.rst`) is its layout: SIGNOFF FAIL with 25 checks passed,
@@ -53,15 +55,20 @@ at tt, and the die area listed.
 Open, each with its cause in `signoff/pending` where sign-off or one of the
 project's checks measures it:
 
-- The clock-trunk report: 1,044 of 6,441 trunk segments leave met3 and met4
-  beyond pin access, against 980 in run v1. The routed run's trunk nets
-  carry 924 (921 when routed), the 187 nets that the ECO rounds added
-  between delay cells of the balance and split leaves 120. Routing afresh
-  varies the figure by about 10% (1,117 after the third round).
-- Transition: 102 pins at ss and 4 at tt (worst the scan data input of
-  `xspec/reference_imag[4]`, 1.558 ns at ss), against 89 and 2 in run v1.
-  The rounds routed afresh move every net after the repairs that read the
-  earlier routing.
+- Setup at ss: −0.038 ns on 2 of 18,122 endpoints (worst
+  `xspec/power_doubled[3]` to `xspec/difference_real[21]`), against
+  −0.010 ns on one in run v1. The rounds routed afresh went −0.097, −0.059
+  and −0.038 ns, and the fifth is the Makefile's last; run v5, whose rounds
+  left the delay chains where the balance put them, met setup (+0.056 ns)
+  after four.
+- The clock-trunk report: 838 of 6,232 trunk segments leave met3 and met4
+  beyond pin access (980 in run v1, 1,044 in run v5). The balance's delay
+  chains carry 43; most of the rest lie within 3 µm beyond a buffer pin's
+  access, where the router climbs to the trunk layers. Routing afresh varies
+  the figure by about 10% (954 after the third round, 894 after the fourth).
+- Transition: 44 pins at ss (worst the scan data input of
+  `fft_bank0.p0_write_data_q[4]`, 1.107 ns), none at tt, against 89 and 2 in
+  run v1.
 - Global-route overflow: two routing cells one track over at the first
   global route (none in probe g1 on the same placement; the tree step is not
   repeatable, runs d1 and d2). Detailed routing cleared them.
@@ -72,8 +79,6 @@ project's checks measures it:
   u20, a3; derivation in `doc/specification.rst`).
 - The cell count is 68,178 at synthesis against about 38,000 (full-precision
   complex multipliers, the peak search's power units and fast adders).
-- `make signoff` used `ECO_ROUNDS=4` on the command line, to finish within
-  the session; the Makefile's default is 5.
 
 Since release 1.0 the project's own checks fail on every item but a listed
 one: the floorplan check, the trunk report and the skew check give each
@@ -81,13 +86,14 @@ failing item its own key, a failing check passes on only while
 `signoff/pending` lists every key it failed on, and a skew over 0.6 ns fails
 whatever is listed. The timing-model comparison fails unless each view
 matches the block as signed off, and the pending rows of sign-off name the
-items that missed in v5. The flow orders the clock sinks by name, keeps the
+items that missed in v6. The flow orders the clock sinks by name, keeps the
 AHB-Lite pins 14 µm inside their column and routes met4 globally without a
 reserve. Each ECO round gives a second driver to a tree net whose buffer
 loads see more than 0.7 ns, splits a core clock leaf whose registers see
 more than 0.22 ns at ss behind a second driver among them, removes a clock
 cell whose output net has lost its loads, keeps the platform's dont-use
-cells out and pads the tie cells before it legalizes.
+cells out, lays the clock balance's delay chains beside their loads and pads
+the tie cells before it legalizes.
 
 RTL freeze: the RTL was frozen at commit 463246e and changed once since, at
 commit c0f559d, for the hang that the `reset_arm` test shows. A later RTL
@@ -97,31 +103,31 @@ change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 069eb20; the same in run v5 |
-| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 069eb20; the same in run v5 |
-| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v5 |
-| size | about 38,000 cells | 68,178 cells at synthesis (miss); sign-off's own limit (65,223 logic cells against 114,000) passes | sign-off `size`, run v5 |
+| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 069eb20; the same in run v6 |
+| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 069eb20; the same in run v6 |
+| zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v6 |
+| size | about 38,000 cells | 68,178 cells at synthesis (miss); sign-off's own limit (65,223 logic cells against 114,000) passes | sign-off `size`, run v6 |
 | bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 17.5 s of RTL simulation, of which `reset_arm` 2.5 s | sign-off `bench`, CI of 069eb20 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 069eb20 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 069eb20 |
-| core clock setup, ss with derates | WNS at least 0 | +0.056 ns (met), worst `zoom/isqrt/busy` to `zoom/isqrt/pending[25]`; −0.528 ns before the ECO rounds; −0.010 ns in run v1 | sign-off `slack`, run v5, ECO round 4 |
-| hold, every corner | WNS at least 0 | +0.231 ns at ss, +0.127 ns at tt, +0.118 ns at ff | sign-off `slack`, run v5, ECO round 4 |
-| transition and capacitance | Liberty's and the grade's limits | 102 pins over 0.75 ns at ss, 4 at tt, none at ff (worst `xspec/reference_imag[4]` scan data input, 1.558 ns at ss and 0.933 ns at tt) (miss); no capacitance pin; every port buffered; 1,269 pins at ss before the ECO rounds | sign-off `electrical`, run v5, ECO round 4 |
-| clock transition | 150 ps at tt | 135.04 ps at `sequencer/result[4].amplitude[30]`, 0 of 8,087 clock pins over; 191.58 ps and 325 pins before the ECO rounds | sign-off `clocks`, run v5, ECO round 4 |
-| port register skew | 0.5 ns | 0.166 ns on `clk_demod` (314 port registers), 0.112 ns on `clk_core`, 0.145 ns on `hclk` (limit 0.6 ns), at ss | sign-off `clocks`, run v5, ECO round 4 |
-| global-route overflow | 0 | 2 routing cells one track over at the first global route (miss), none after detailed routing; 0 in probe g1 on the same placement | flow log, run v5 (routed run of `make signoff` of 7e720ac) |
-| detailed routing | no violation | none (46,880 after the first iteration, 0 after the thirteenth and after the antenna rounds and each ECO round) | sign-off `routing` and `drc`, run v5, ECO round 4 |
-| antennas | none | none | sign-off `antenna`, run v5, ECO round 4 |
-| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v5, ECO round 4 |
-| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v5, ECO round 4 |
-| power | no limit | 157.09 mW at the workload's activity (SRAMs 93.85 mW, clock network 22.00 mW) | sign-off `power`, run v5, ECO round 4 |
-| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run v5; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
-| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v5, ECO round 4 |
-| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v5, ECO round 4 |
-| core clock skew | 0.6 ns | 0.440 ns at ss, 0.211 ns at ff | `make clock-checks`, run v5, ECO round 4 |
-| clock trunks on met3 and met4 at double width | every trunk segment | 1,044 of 6,441 segments off met3 and met4 beyond pin access (miss; 980 in run v1); 1,420 after the second ECO round, before the rounds routed afresh; every trunk net has the rule | `make clock-checks`, run v5, ECO round 4 |
-| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v5, ECO round 4 |
-| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by the single output table, none by the model itself; an underated view fails | `make model-compare` and `model-compare-bad`, run v5, ECO round 4 |
+| core clock setup, ss with derates | WNS at least 0 | −0.038 ns on 2 of 18,122 endpoints (miss), worst `xspec/power_doubled[3]` to `xspec/difference_real[21]`; −0.528 ns before the ECO rounds; −0.010 ns on one endpoint in run v1, +0.056 ns in run v5 | sign-off `slack`, run v6, ECO round 5 |
+| hold, every corner | WNS at least 0 | +0.228 ns at ss, +0.143 ns at tt, +0.117 ns at ff | sign-off `slack`, run v6, ECO round 5 |
+| transition and capacitance | Liberty's and the grade's limits | 44 pins over 0.75 ns at ss (miss), none at tt or ff (worst the scan data input of `fft_bank0.p0_write_data_q[4]`, 1.107 ns at ss; run v1 had 89 at ss and 2 at tt); no capacitance pin; every port buffered; 1,269 pins at ss before the ECO rounds | sign-off `electrical`, run v6, ECO round 5 |
+| clock transition | 150 ps at tt | 134.02 ps at `sequencer/result[6].amplitude[19]`, 0 of 8,087 clock pins over; 191.58 ps and 325 pins before the ECO rounds | sign-off `clocks`, run v6, ECO round 5 |
+| port register skew | 0.5 ns | 0.106 ns on `clk_demod` (314 port registers), 0.137 ns on `clk_core`, 0.144 ns on `hclk` (limit 0.6 ns), at ss | sign-off `clocks`, run v6, ECO round 5 |
+| global-route overflow | 0 | 2 routing cells one track over at the first global route (miss), none after detailed routing; 0 in probe g1 on the same placement | flow log, run v6 (routed run of `make signoff` of 7e720ac) |
+| detailed routing | no violation | none (46,880 after the first iteration, 0 after the thirteenth and after the antenna rounds and each ECO round) | sign-off `routing` and `drc`, run v6, ECO round 5 |
+| antennas | none | none | sign-off `antenna`, run v6, ECO round 5 |
+| LVS | clean | pass (SRAMs as black boxes) | sign-off `lvs`, run v6, ECO round 5 |
+| static IR drop | 3% per rail at 6 mW per SRAM | 0.052% VDD, 0.050% VSS (fed over the met5 pins) | sign-off `ir`, run v6, ECO round 5 |
+| power | no limit | 157.31 mW at the workload's activity (SRAMs 93.85 mW, clock network 22.12 mW) | sign-off `power`, run v6, ECO round 5 |
+| starting utilization | 45% | 24.4% (miss): at 45% global routing overflowed by 109,214 to 117,190 or placement failed | floorplan check, run v6; runs f1 to f3, f1o (`runs/u25_smallest_outline.rst`) |
+| aspect ratio, die width over height | 1.8 to 2.2 | 1.92 (3,014.3 × 1,572.3 µm) | sign-off `goals`, run v6, ECO round 5 |
+| die area | at most 3,810,000 µm² | 4,739,384 µm² (miss) | sign-off `goals`, run v6, ECO round 5 |
+| core clock skew | 0.6 ns | 0.349 ns at ss, 0.198 ns at ff | `make clock-checks`, run v6, ECO round 5 |
+| clock trunks on met3 and met4 at double width | every trunk segment | 838 of 6,232 segments off met3 and met4 beyond pin access (miss; 980 in run v1, 1,044 in run v5); 1,306 after the second ECO round, before the rounds routed afresh; every trunk net has the rule | `make clock-checks`, run v6, ECO round 5 |
+| scan chains | eight, each in one domain | eight; a pattern flushes through every chain of the final netlist | `make scan-shift`, run v6, ECO round 5 |
+| hand-off views against the block | the model's error within 20 ps or 2% | pass: 180 figures, 30 beyond the tolerance explained by the single output table, none by the model itself; an underated view fails | `make model-compare` and `model-compare-bad`, run v6, ECO round 5 |
 | reset crossings into `hclk` and `clk_core` | none unsynchronized | pass; the bypassed top fails both | `make reset-crossing` in CI |
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
