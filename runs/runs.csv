@@ -114,3 +114,4 @@ v5,2026-12-28,97fdaeb,signed off after ECO round 4,0.056,0.000,0.118,2,0,496494,
 q0,2026-12-28,97fdaeb,ECO routing afresh,,,,,0,496494,"probe: run v5's eco4 with every signal wire destroyed and routed afresh from its global routes, nothing edited (7 threads, run p7's script): trunk report 1,033 of 6,407, 182 of them on the balance's nets (runs/v6_make_signoff.rst)"
 q1,2026-12-28,d682f45,ECO round,,,,,0,496494,"probe: one ECO round routed afresh of d682f45 on run v5's eco4 (8 threads): 308 delay cells of 127 balance chains laid beside their loads, none moved by the legalizer; trunk report 912 of 6,259, 59 on the balance's nets; timing not measured (runs/v6_make_signoff.rst)"
 v6,2026-12-28,d682f45,signed off after ECO round 5,-0.038,-0.063,0.117,2,0,496494,"make signoff of d682f45 at 15 threads, keeping n1's routed run, the Makefile's five rounds; rounds 1 and 2 route the nets beside the trunks, 3 to 5 every signal net afresh, each lays the balance's delay chains beside their loads; setup at ss -0.528, -0.100, -0.094, -0.097, -0.059, -0.038 ns (2 endpoints), hold met after round 4; trunk report 1,356, 1,306, 954, 894, 838 of 6,232 (listed; v1 980); SIGNOFF FAIL with 25 passed: slack on the setup miss, electrical on two stale tt rows (removed), transition 44 pins at ss and none at tt, die area open; clocks pass (134.02 ps at tt); model-compare PASS; skew 0.349/0.198 ns (runs/v6_make_signoff.rst)"
+q2,2026-12-28,d682f45,ECO round 6,0.065,0.000,0.119,,0,496494,"probe: a sixth ECO round routed afresh (make eco) on run v6's eco5, 15 threads; on sign-off's extraction setup +0.065 ns at ss, hold +0.226/+0.140/+0.119 ns, 52 transition pins at ss, clock pins 135.54 ps at tt, trunk report 838 of 6,258; sign-off not run on it (runs/v6_make_signoff.rst)"

@@ -133,3 +133,16 @@ here the rounds routed afresh went -0.097, -0.059, -0.038 ns, and the
 Makefile stops at five.
 
 Layout picture: ``runs/v6_design.png``.
+
+Probe q2: a sixth round
+-----------------------
+
+After run v6, ``make eco RUN=eco6 ECO_FROM=eco5`` with ``ECO_ROUTE=afresh``
+on v6's build folder at 15 threads (about 25 min), on sign-off's extraction
+of eco5, then sign-off's extraction of eco6 and ``eco_check.tcl`` at each
+corner: setup +0.065 ns at ss with no failing endpoint, hold +0.226, +0.140
+and +0.119 ns at ss, tt and ff, 52 transition pins at ss and none at tt,
+clock pins 135.54 ps at tt with none over 150 ps, trunk report 838 of
+6,258. Neither clock needed a balance in that round (spread 0.223 and
+0.430 ns). Sign-off itself was not run on eco6, and it is not a
+``make signoff`` result: the Makefile's five rounds stop before it.
