@@ -1368,7 +1368,7 @@ module venosa_nta_tb;
     void'($value$plusargs("cases=%s", list));
     if (list == "all")
       list = {"single_fraction,threshold_stop,random_3,random_5,bfp_overflow,clipped,full_scale,random_1,",
-              "amplitude_saturation,zero_reference,fit_boundary,workload"};
+              "amplitude_saturation,zero_reference,fit_boundary,periodic_profile,workload"};
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
@@ -1682,6 +1682,9 @@ module venosa_nta_tb;
     expect_value(4, 32'h1, "W1C");
     expect_value(6, 32'h0, "writing 1 to DONE");
     note("W1C rules hold");
+
+    // Take the smallest lag of four equal peaks, from a reference on every fourth bin
+    run_case("periodic_profile", 2, 2);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -305,6 +305,39 @@ def zero_reference():
     return case
 
 
+def periodic_profile():
+    # Keep the reference on the bins k = 0 mod 4 alone, so that every butterfly of the last two inverse
+    # stages has one nonzero operand and the lag profile repeats every 512 lags. With the path at lag 511,
+    # the four equal peaks at 511, 1023, 1535 and 2047 must give the smallest lag. The stage of span 512
+    # shifts by one and the last stage by none, so the span-512 stage's inputs at address 511, read last
+    # in that stage, hold four times the peak power, and a search that took any value but the last
+    # stage's outputs would report them.
+    values = model.zadoff_chu()
+    reference_real, reference_imaginary = model.quantize_reference(values, REFERENCE_SCALE)
+    kept = model.BINS % 4 == 0
+    reference_real = np.where(kept, reference_real, 0)
+    reference_imaginary = np.where(kept, reference_imaginary, 0)
+
+    case = Case("periodic_profile", "reference on every fourth bin, path at lag 511, four equal peaks a period apart")
+    generator = np.random.default_rng(1001)
+    gain = model.gain_for_level(-18) * np.exp(0.3j)
+    real, imaginary, _, _, _ = model.received_symbol(values, [(gain, 511.0)], 32768 * 10 ** (-68 / 20), generator)
+    case.reference_words = model.pack_reference(reference_real, reference_imaginary)
+    case.words, case.sequence = model.build_case(real, imaginary, case.reference_words, 0, 0)
+    case.threshold_db = None
+
+    arrival = case.sequence.arrivals[0]
+    profile = arrival.profile
+    power = profile.real * profile.real + profile.imaginary * profile.imaginary
+    peaks = [int(power[511 + 512 * copy]) for copy in range(4)]
+    case.notes.append(f"inverse shifts {profile.shifts}, peak powers at 511 + 512 m: {peaks}")
+    report(case)
+    require(profile.shifts[9] == 1 and profile.shifts[10] == 0, "periodic_profile shifts of the last two stages")
+    require(len(set(peaks)) == 1 and peaks[0] == int(power.max()), "periodic_profile must have four equal peaks")
+    require(arrival.integer_lag == 511 and arrival.lag == 64 * 511, "periodic_profile lag")
+    return case
+
+
 # Generate
 
 def main():
@@ -322,6 +355,7 @@ def main():
         amplitude_saturation,
         zero_reference,
         fit_boundary,
+        periodic_profile,
     ]
     cases = []
     for build in builders:
