@@ -103,13 +103,13 @@ change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of 069eb20; the same in run v6 |
-| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of 069eb20; the same in run v6 |
+| forward transform and cross-spectrum | 13,000 cycles | 7,785 | sign-off `bench` (`test=workload`), CI of fa03548; the same in run v6 |
+| longest arrival at one lane | 13,000 + 24,000 / lanes = 37,000 cycles | 34,781 | sign-off `bench`, CI of fa03548; the same in run v6 |
 | zoom lanes | 1 to 4 | 1 | `runs/zoom_lanes.rst`; sign-off `goals`, run v6 |
 | size | about 38,000 cells | 68,178 cells at synthesis (miss); sign-off's own limit (65,223 logic cells against 114,000) passes | sign-off `size`, run v6 |
-| bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 17.5 s of RTL simulation, of which `reset_arm` 2.5 s | sign-off `bench`, CI of 069eb20 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of 069eb20 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of 069eb20 |
+| bench runs | BENCH PASS, under 40 s | 11 of 11 pass; 28.3 s of RTL simulation, of which `abort` 5.2 s and `ahb` 2.7 s | sign-off `bench`, CI of fa03548 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%, mutants 1 and 8 proved equivalent) and 18 of 20 (90%, mutant 107 proved equivalent) | sign-off `mutants`, CI of fa03548 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off `coverage`, CI of fa03548 |
 | core clock setup, ss with derates | WNS at least 0 | −0.038 ns on 2 of 18,122 endpoints (miss), worst `xspec/power_doubled[3]` to `xspec/difference_real[21]`; −0.528 ns before the ECO rounds; −0.010 ns on one endpoint in run v1, +0.056 ns in run v5 | sign-off `slack`, run v6, ECO round 5 |
 | hold, every corner | WNS at least 0 | +0.228 ns at ss, +0.143 ns at tt, +0.117 ns at ff | sign-off `slack`, run v6, ECO round 5 |
 | transition and capacitance | Liberty's and the grade's limits | 44 pins over 0.75 ns at ss (miss), none at tt or ff (worst the scan data input of `fft_bank0.p0_write_data_q[4]`, 1.107 ns at ss; run v1 had 89 at ss and 2 at tt); no capacitance pin; every port buffered; 1,269 pins at ss before the ECO rounds | sign-off `electrical`, run v6, ECO round 5 |
@@ -132,8 +132,8 @@ change needs a reason from a report, a review or a failing test.
 | zoom lane sums | 44 bits | pass above 2^39; a 40-bit copy fails | `make zoom-lane` in CI |
 
 The mutant bar holds only when sign-off proves mutants 1 and 8 equivalent
-within its time limit, as the CI runs of commits 0049f4e and 069eb20 and a local run of the
-same RTL and testbench did. Mutant 8 (bit 27 of an AND in the peak search's
+within its time limit, as the CI runs of commits 0049f4e, 069eb20 and fa03548 and a local run of the
+same RTL did. Mutant 8 (bit 27 of an AND in the peak search's
 majority compressor held at 0) is new in the draw since the RTL mend. No test
 can catch mutant 1 (the lost reset of `zoom.last_pipe`): the zoom and the
 sequencer share one reset, the zoom stays idle for at least ten core cycles after any reset ends while every cycle shifts a zero
